@@ -228,7 +228,7 @@ def effective_plaintext(length, beats):
     return bytes(plaintext[:length]), malformed
 
 
-# flow state, contract section 7
+# flow state, by the flag writer table of the specification
 
 class Flow:
     def __init__(self):
@@ -298,6 +298,8 @@ class Engine:
         state = self.flows[flow]
         if state.job is not None and state.job[1] == "active":
             raise RuntimeError("install waits for the active job to end")
+        # records between an install and its completion are dropped
+        state.valid = False
         state.pending = 0
         state.next_ready = False
         state.secret = bytes(secret)

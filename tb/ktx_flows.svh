@@ -73,6 +73,9 @@ class input_record;
   bit malformed;
   bit full_size;
   int beats;
+  int end_beat;
+  int hole_beat;
+  int first_gap;
   byte_string_t plaintext;
   longint accepted;
   longint output_start;
@@ -233,6 +236,7 @@ function automatic flow_state_t apply_command(input flow_state_t state, input fl
   next.command_position++;
   case (command.op)
     OP_INSTALL: begin
+      next.valid = 0;
       next.pending = 0;
       next.next_ready = 0;
       next.job = JOB_INSTALL;
@@ -303,7 +307,7 @@ function automatic void expand_states(input int flow, input input_record record,
   end
 endfunction
 
-// record start, contract section 7
+// record start, by the flag writer table of the specification
 function automatic void apply_record(input flow_state_t state, input input_record record,
                                      output flow_state_t after, output outcome_t outcome);
   logic switch_now, request;

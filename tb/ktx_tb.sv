@@ -140,6 +140,7 @@ endfunction
 int error_count;
 string test_name;
 bit trace;
+int core_resets;
 
 function automatic void fail(input string message);
   error_count++;
@@ -161,12 +162,12 @@ class input_beat;
   input_record record;
 endclass
 
+input_record record_queue[$];
 input_beat drive_queue[$];
 input_beat current_beat;
 int gap_remaining;
 input_record sent_records[$];
 int next_record_id;
-longint beats_accepted;
 longint last_input_cycle;
 int input_gap_percent;
 int input_gap_max;
@@ -180,7 +181,6 @@ initial begin
   current_beat = null;
   gap_remaining = 0;
   next_record_id = 1;
-  beats_accepted = 0;
   last_input_cycle = 0;
   input_gap_percent = 0;
   input_gap_max = 0;
@@ -191,12 +191,16 @@ always @(posedge clk) begin
     if (current_beat.record != null) begin
       current_beat.record.accepted = clk_cycle;
       sent_records.push_back(current_beat.record);
+      if (trace) $display("%0d: record %0d of %s, %0d bytes, update %0d, first beat accepted", clk_cycle,
+                          current_beat.record.id, flow_text(current_beat.record.flow), current_beat.record.length,
+                          current_beat.record.update);
     end
     last_input_cycle = clk_cycle;
-    beats_accepted++;
     current_beat = null;
   end
   if (!(s_axis_tvalid && !s_axis_tready)) begin
+    if (current_beat == null && drive_queue.size() == 0 && record_queue.size() > 0)
+      record_beats(record_queue.pop_front());
     if (current_beat == null && drive_queue.size() > 0) begin
       current_beat = drive_queue.pop_front();
       gap_remaining = current_beat.gap;
@@ -215,6 +219,7 @@ always @(posedge clk) begin
 end
 
 function automatic void flush_driver();
+  record_queue = {};
   drive_queue = {};
   current_beat = null;
   s_axis_tvalid <= 0;
@@ -225,52 +230,43 @@ function automatic int beat_gap();
   return random_range(1, input_gap_max);
 endfunction
 
-// Record beats with optional faults: end_beat puts tlast on that beat (-1:
-// at the declared last beat), hole_beat clears tkeep bit 3 on that beat.
+// Record with optional faults: end_beat puts tlast on that beat (-1: at the
+// declared last beat), hole_beat clears tkeep bit 3 on that beat. Its beats
+// are made by the driver when it reaches the record.
 function automatic input_record queue_record(input int flow, input int length, input bit update,
                                              input logic [7:0] content_type, input int end_beat = -1,
                                              input int hole_beat = -1, input int first_gap = 0);
   input_record record;
-  input_beat beat;
-  int last_index, beats, tail;
-  byte_string_t data;
   record = new;
   record.id = next_record_id++;
   record.flow = flow;
   record.length = length;
   record.content_type = content_type;
   record.update = update;
-  record.first_fault = length == 0 || length > MAX_LENGTH;
-  record.full_size = length == MAX_LENGTH;
+  record.end_beat = end_beat;
+  record.hole_beat = hole_beat;
+  record.first_gap = first_gap;
   record.accepted = NEVER;
   record.output_start = NEVER;
-  last_index = length == 0 ? 0 : (length + 15) / 16 - 1;
-  beats = end_beat >= 0 ? end_beat + 1 : last_index + 1;
-  record.beats = beats;
-  tail = length - 16 * last_index;
-  record.malformed = !record.first_fault && (beats != last_index + 1 || (hole_beat >= 0 && hole_beat < beats));
+  record_queue.push_back(record);
+  return record;
+endfunction
 
-  for (int b = 0; b < beats; b++) begin
-    beat = new;
-    beat.data = '0;
-    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = random32();
-    if (b == last_index && !record.first_fault)
-      for (int i = tail; i < 16; i++) beat.data[8*i +: 8] = 8'h00;
-    beat.keep = (b == last_index && length > 0) ? 16'((32'd1 << tail) - 1) : 16'hffff;
-    if (b > last_index) beat.keep = 16'hffff;
-    if (b == hole_beat) beat.keep[3] = 1'b0;
-    beat.last = b == beats - 1;
-    beat.user = 32'(flow) | (32'(content_type) << 8) | (32'(length & 16'h7fff) << 16) | (32'(update) << 31);
-    if (length > 32767) beat.user[30:16] = 15'h7fff;
-    beat.gap = b == 0 ? first_gap : beat_gap();
-    beat.record = b == 0 ? record : null;
-    drive_queue.push_back(beat);
-    for (int i = 0; i < 16; i++) data.push_back(beat.data[8*i +: 8]);
-  end
+function automatic void record_beats(input input_record record);
+  input_beat beat;
+  flow_command command;
+  int last_index, tail;
+  byte_string_t data;
+  last_index = record.length == 0 ? 0 : (record.length + 15) / 16 - 1;
+  tail = record.length - 16 * last_index;
+  record.first_fault = record.length == 0 || record.length > MAX_LENGTH;
+  record.full_size = record.length == MAX_LENGTH;
+  record.beats = record.end_beat >= 0 ? record.end_beat + 1 : last_index + 1;
+  record.malformed = !record.first_fault
+                     && (record.beats != last_index + 1 || (record.hole_beat >= 0 && record.hole_beat < record.beats));
 
   // a late fault retires the flow after the record
   if (record.malformed) begin
-    flow_command command;
     command = new;
     command.op = OP_BAD;
     command.epoch = 0;
@@ -278,13 +274,28 @@ function automatic input_record queue_record(input int flow, input int length, i
     command.done_by = NEVER;
     command.optional_command = 0;
     command.after_record = record.id;
-    flow_commands[flow].push_back(command);
+    flow_commands[record.flow].push_back(command);
+  end
+  for (int b = 0; b < record.beats; b++) begin
+    beat = new;
+    for (int i = 0; i < 4; i++) beat.data[32*i +: 32] = random32();
+    if (b == last_index && !record.first_fault)
+      for (int i = tail; i < 16; i++) beat.data[8*i +: 8] = 8'h00;
+    beat.keep = (b == last_index && record.length > 0) ? 16'((32'd1 << tail) - 1) : 16'hffff;
+    if (b > last_index) beat.keep = 16'hffff;
+    if (b == record.hole_beat) beat.keep[3] = 1'b0;
+    beat.last = b == record.beats - 1;
+    beat.user = 32'(record.flow) | (32'(record.content_type) << 8) | (32'(record.length & 16'h7fff) << 16)
+                | (32'(record.update) << 31);
+    beat.gap = b == 0 ? record.first_gap : beat_gap();
+    beat.record = b == 0 ? record : null;
+    drive_queue.push_back(beat);
+    for (int i = 0; i < 16; i++) data.push_back(beat.data[8*i +: 8]);
   end
 
   // what the framer encrypts: data as sent, zero filled or cut to the length
   if (!record.first_fault)
-    for (int i = 0; i < length; i++) record.plaintext.push_back(i < data.size() ? data[i] : 8'h00);
-  return record;
+    for (int i = 0; i < record.length; i++) record.plaintext.push_back(i < data.size() ? data[i] : 8'h00);
 endfunction
 
 function automatic void send_record(input int flow, input int length, input bit update = 0,
@@ -325,9 +336,11 @@ int expected_overflow_flow;
 bit error_counts_exact;
 
 input_record full_size_records[$];
+bit drain_requested;
 
 initial begin
   output_record = null;
+  drain_requested = 0;
   output_ignore = 0;
   last_output_cycle = 0;
   records_checked = 0;
@@ -395,12 +408,15 @@ function automatic void start_output_record();
   flow_state_t next;
   outcome_t outcome;
   candidate found;
-  bit any_output;
   chain_keys_t keys;
+  string allowed;
+  bit drop_allowed;
 
   flow = m_axis_tuser[7:0];
   generation = m_axis_tuser[8];
   length_field = {m_axis_tdata[31:24], m_axis_tdata[39:32]};
+  if (trace) $display("%0d: output record of %s, generation %0d, length field %0d", clk_cycle, flow_text(flow),
+                      generation, length_field);
   forever begin
     if (sent_records.size() == 0) begin
       fail($sformatf("output record of %s with no record sent", flow_text(flow)));
@@ -409,10 +425,15 @@ function automatic void start_output_record();
     end
     record = sent_records[0];
     output_candidates = {};
+    allowed = "";
+    drop_allowed = 0;
     if (!record.first_fault && record.flow == flow && record.length + 17 == length_field) begin
       expand_states(record.flow, record, clk_cycle, states);
       foreach (states[i]) begin
         apply_record(states[i], record, next, outcome);
+        if (outcome.dropped) drop_allowed = 1;
+        else allowed = {allowed, $sformatf(" generation %0d sequence %0d", outcome.generation,
+                                           outcome.sequence_number)};
         if (outcome.dropped || outcome.generation != generation) continue;
         found = null;
         foreach (output_candidates[c]) if (output_candidates[c].outcome == outcome) found = output_candidates[c];
@@ -425,6 +446,12 @@ function automatic void start_output_record();
       end
     end
     if (output_candidates.size() > 0) break;
+    if (record.flow == flow && record.length + 17 == length_field && allowed != "" && !drop_allowed) begin
+      fail($sformatf("record %0d of %s (%0d bytes) came out on generation %0d, where the flag rules allow:%s",
+                     record.id, flow_text(flow), record.length, generation, allowed));
+      lost_track();
+      return;
+    end
     if (!commit_drop(record, clk_cycle)) begin
       fail($sformatf("output record of %s, generation %0d, length field %0d does not match record %0d (%s, %0d bytes)",
                      flow_text(flow), generation, length_field, record.id, flow_text(record.flow), record.length));
@@ -543,6 +570,10 @@ function automatic void check_output_beat();
 endfunction
 
 always @(posedge clk) begin
+  if (drain_requested) begin
+    drain_records();
+    drain_requested = 0;
+  end
   if (m_axis_tvalid && m_axis_tready && rst_n) begin
     last_output_cycle = clk_cycle;
     if (output_ignore) begin
@@ -578,7 +609,7 @@ endfunction
 task automatic wait_idle(input int quiet_cycles = 400);
   longint limit;
   limit = clk_cycle + 400000;
-  while (drive_queue.size() > 0 || current_beat != null || output_record != null
+  while (record_queue.size() > 0 || drive_queue.size() > 0 || current_beat != null || output_record != null
          || clk_cycle - last_output_cycle < quiet_needed(quiet_cycles)
          || clk_cycle - last_input_cycle < quiet_needed(quiet_cycles)) begin
     @(posedge clk);
@@ -587,7 +618,8 @@ task automatic wait_idle(input int quiet_cycles = 400);
       return;
     end
   end
-  drain_records();
+  drain_requested = 1;
+  while (drain_requested) @(posedge clk);
 endtask
 
 task automatic wait_cycles(input int count);
@@ -603,14 +635,26 @@ function automatic void reset_scoreboard();
   reset_error_model();
 endfunction
 
-// apb master
+// apb master, the only driver of the bus
 
-semaphore apb_lock;
+class apb_request;
+  bit write;
+  logic [11:0] address;
+  logic [31:0] wdata;
+  logic [31:0] rdata;
+  bit error;
+  bit done;
+endclass
+
+apb_request apb_requests[$];
 int apb_wait_limit;
+bit apb_hold;
+bit apb_busy;
 
 initial begin
-  apb_lock = new(1);
   apb_wait_limit = 64;
+  apb_hold = 0;
+  apb_busy = 0;
   apb_psel = 0;
   apb_penable = 0;
   apb_pwrite = 0;
@@ -618,16 +662,13 @@ initial begin
   apb_pwdata = '0;
 end
 
-task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error);
+task automatic apb_transfer(input apb_request request);
   int waited;
-  apb_lock.get(1);
-  @(posedge pclk);
   apb_psel <= 1;
   apb_penable <= 0;
-  apb_pwrite <= write;
-  apb_paddr <= address;
-  apb_pwdata <= wdata;
+  apb_pwrite <= request.write;
+  apb_paddr <= request.address;
+  apb_pwdata <= request.wdata;
   @(posedge pclk);
   apb_penable <= 1;
   waited = 0;
@@ -636,24 +677,52 @@ task automatic apb_transfer(input bit write, input logic [11:0] address, input l
     if (apb_pready === 1'b1) break;
     waited++;
     if (waited > apb_wait_limit) begin
-      fail($sformatf("apb transfer to %03x got no pready in %0d cycles", address, apb_wait_limit));
+      fail($sformatf("apb transfer to %03x got no pready in %0d cycles", request.address, apb_wait_limit));
       break;
     end
   end
-  rdata = apb_prdata;
-  error = apb_pslverr;
+  request.rdata = apb_prdata;
+  request.error = apb_pslverr;
   apb_psel <= 0;
   apb_penable <= 0;
-  apb_lock.put(1);
+  if (!request.write && request.address == ADDRESS_EVENT && !request.error && request.rdata[31])
+    take_event(request.rdata, clk_cycle);
+endtask
+
+initial begin
+  apb_request request;
+  forever begin
+    @(posedge pclk);
+    if (apb_hold || apb_requests.size() == 0) continue;
+    request = apb_requests.pop_front();
+    apb_busy = 1;
+    apb_transfer(request);
+    apb_busy = 0;
+    request.done = 1;
+  end
+end
+
+task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error);
+  apb_request request;
+  request = new;
+  request.write = write;
+  request.address = address;
+  request.wdata = wdata;
+  request.done = 0;
+  apb_requests.push_back(request);
+  while (!request.done) @(posedge pclk);
+  rdata = request.rdata;
+  error = request.error;
 endtask
 
 task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
   logic [31:0] unused;
-  apb_transfer(1, address, data, unused, error);
+  apb_access(1, address, data, unused, error);
 endtask
 
 task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
-  apb_transfer(0, address, 32'h0, data, error);
+  apb_access(0, address, 32'h0, data, error);
 endtask
 
 task automatic apb_write_ok(input logic [11:0] address, input logic [31:0] data);
@@ -666,6 +735,12 @@ task automatic apb_read_ok(input logic [11:0] address, output logic [31:0] data)
   bit error;
   apb_read(address, data, error);
   if (error) fail($sformatf("apb read of %03x ended with pslverr", address));
+endtask
+
+// stops the agent between transfers, for a reset of the bus
+task automatic apb_stop();
+  apb_hold = 1;
+  while (apb_busy) @(posedge pclk);
 endtask
 
 // events
@@ -698,7 +773,7 @@ function automatic void match_waiting_events();
   waiting_event pending_events[$];
   pending_events = waiting_events;
   waiting_events = {};
-  foreach (pending_events[i]) void'(match_event(pending_events[i].data, pending_events[i].read_at, 1));
+  foreach (pending_events[i]) void'(match_event(pending_events[i].data, pending_events[i].read_at));
 endfunction
 
 function automatic void check_waiting_events(input bit final_check);
@@ -716,10 +791,10 @@ function automatic void take_event(input logic [31:0] data, input longint now);
   if (trace) $display("%0d: EVENT %08x", now, data);
   events_received++;
   events_by_flow[data[7:0]][data[8]]++;
-  void'(match_event(data, now, 0));
+  void'(match_event(data, now));
 endfunction
 
-function automatic bit match_event(input logic [31:0] data, input longint now, input bit retry);
+function automatic bit match_event(input logic [31:0] data, input longint now);
   int flow, kind;
   key_job oldest;
   waiting_event entry;
@@ -754,8 +829,7 @@ task automatic pop_event(output bit found, output logic [31:0] data);
   apb_read(ADDRESS_EVENT, data, error);
   if (error) fail("EVENT read ended with pslverr");
   found = data[31];
-  if (found) take_event(data, clk_cycle);
-  else if (data != 0) fail($sformatf("empty EVENT read returned %08x", data));
+  if (!found && data != 0) fail($sformatf("empty EVENT read returned %08x", data));
 endtask
 
 initial begin
@@ -766,7 +840,7 @@ initial begin
       logic [31:0] data;
       bit found;
       repeat (12) @(posedge pclk);
-      if (event_polling && presetn) pop_event(found, data);
+      if (event_polling && presetn && !apb_hold) pop_event(found, data);
     end
   join_none
 end
@@ -848,7 +922,7 @@ endfunction
 
 // the malformed count has been read back, so the retire after it is done
 function automatic void confirm_retire_after_fault(input int flow);
-  foreach (flow_commands[flow][i])
+  for (int i = 0; i < flow_commands[flow].size(); i++)
     if (flow_commands[flow][i].op == OP_BAD && flow_commands[flow][i].done_by == NEVER)
       flow_commands[flow][i].done_by = clk_cycle;
 endfunction
@@ -922,12 +996,20 @@ task automatic check_error_registers();
                    expected_drop_count > 0, expected_malformed_count > 0, expected_overflow_count > 0));
 endtask
 
+// flows with a key schedule job that may still run
+
+bit flow_jobs_busy [FLOWS];
+
+always @(posedge clk)
+  if (clk_cycle % 16 == 0) begin
+    foreach (flow_jobs_busy[f]) flow_jobs_busy[f] = 0;
+    foreach (jobs[i]) if (job_known_done(jobs[i]) > clk_cycle) flow_jobs_busy[jobs[i].flow] = 1;
+  end
+
 // resets
 
 bit core_reset_seen;
 bit apb_reset_seen;
-
-int core_resets;
 
 task automatic core_reset(input real hold_ns = RESET_NS, input real offset_ns = 0.0);
   #(offset_ns);
@@ -944,7 +1026,6 @@ endtask
 // protocol checks
 
 logic rst_n_before;
-logic presetn_before;
 logic m_valid_before;
 logic m_ready_before;
 logic [127:0] m_data_before;
@@ -958,11 +1039,13 @@ initial begin
   core_reset_seen = 0;
   apb_reset_seen = 0;
   rst_n_before = 0;
-  presetn_before = 0;
   m_valid_before = 0;
   m_ready_before = 0;
 end
 
+// The port checks start once the first reset has acted. From then on a
+// reset must clear the ports at its first clock edge, although it is
+// asserted between edges.
 always @(posedge clk) begin
   if (!rst_n) core_reset_seen <= 1;
   if (core_reset_seen) begin
@@ -970,7 +1053,7 @@ always @(posedge clk) begin
       fail($sformatf("s_axis_tready %b or m_axis_tvalid %b unknown", s_axis_tready, m_axis_tvalid));
     if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tkeep, m_axis_tuser, m_axis_tlast}))
       fail("m_axis control unknown while m_axis_tvalid is set");
-    if (!rst_n && !rst_n_before && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+    if (!rst_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail($sformatf("s_axis_tready %b, m_axis_tvalid %b while rst_n is low", s_axis_tready, m_axis_tvalid));
     if (rst_n && rst_n_before && m_valid_before && !m_ready_before
         && (!m_axis_tvalid || m_axis_tdata != m_data_before || m_axis_tkeep != m_keep_before
@@ -991,11 +1074,10 @@ always @(posedge pclk) begin
   if (apb_reset_seen) begin
     if ($isunknown({apb_pready, irq}) || (apb_psel && apb_penable && apb_pready && $isunknown({apb_pslverr, apb_prdata})))
       fail($sformatf("apb_pready %b, irq %b or read data unknown", apb_pready, irq));
-    if (!presetn && !presetn_before && (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || irq !== 1'b0))
+    if (!presetn && (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0 || irq !== 1'b0))
       fail($sformatf("while presetn is low: pready %b, prdata %08x, pslverr %b, irq %b", apb_pready, apb_prdata,
                      apb_pslverr, irq));
   end
-  presetn_before <= presetn;
 end
 
 // watchdog
@@ -1031,8 +1113,11 @@ endfunction
 
 // main
 
+bit setup_done;
+
 initial begin
   int seed;
+  setup_done = 0;
   rst_n = 0;
   presetn = 0;
   error_count = 0;
@@ -1055,18 +1140,78 @@ initial begin
   repeat (40) @(posedge clk);
   repeat (4) @(posedge pclk);
 
-  case (test_name)
-    "workload": test_workload();
-    "update": test_update();
-    "errors": test_errors();
-    "stalls": test_stalls();
-    "apb": test_apb();
-    "reset_core": test_reset_core();
-    "reset_apb": test_reset_apb();
-    "reset_both": test_reset_both();
-    default: fail($sformatf("unknown test %s", test_name));
-  endcase
-  finish_run();
+  setup_done = 1;
+  if (!(test_name inside {"workload", "update", "errors", "stalls", "apb", "reset_core", "reset_apb", "reset_both"})) begin
+    fail($sformatf("unknown test %s", test_name));
+    finish_run();
+  end
+end
+
+// Each test runs in a process of its own, so that no compiled process grows
+// too large.
+
+initial begin
+  wait (setup_done);
+  if (test_name == "workload") begin
+    test_workload();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "update") begin
+    test_update();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "errors") begin
+    test_errors();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "stalls") begin
+    test_stalls();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "apb") begin
+    test_apb();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "reset_core") begin
+    test_reset_core();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "reset_apb") begin
+    test_reset_apb();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "reset_both") begin
+    test_reset_both();
+    finish_run();
+  end
 end
 
 endmodule

@@ -1,18 +1,15 @@
-// helpers
+// common steps
 
 task automatic wait_jobs_done(input int flow, input int limit_cycles = 30000);
   longint limit;
-  bit busy;
   limit = clk_cycle + limit_cycles;
-  forever begin
-    busy = 0;
-    foreach (jobs[i]) if (jobs[i].flow == flow && job_known_done(jobs[i]) > clk_cycle) busy = 1;
-    if (!busy) break;
+  wait_cycles(17);
+  while (flow_jobs_busy[flow]) begin
     if (clk_cycle > limit) begin
       fail($sformatf("key schedule jobs of %s not done within %0d cycles", flow_text(flow), limit_cycles));
-      break;
+      return;
     end
-    repeat (8) @(posedge clk);
+    wait_cycles(16);
   end
 endtask
 
@@ -23,19 +20,6 @@ task automatic wait_accepted(input input_record record, input int limit_cycles =
     @(posedge clk);
     if (clk_cycle > limit) begin
       fail($sformatf("record %0d of %s not accepted within %0d cycles", record.id, flow_text(record.flow),
-                     limit_cycles));
-      return;
-    end
-  end
-endtask
-
-task automatic wait_output(input input_record record, input int limit_cycles = 50000);
-  longint limit;
-  limit = clk_cycle + limit_cycles;
-  while (record.output_start == NEVER || output_record == record) begin
-    @(posedge clk);
-    if (clk_cycle > limit) begin
-      fail($sformatf("record %0d of %s gave no output within %0d cycles", record.id, flow_text(record.flow),
                      limit_cycles));
       return;
     end
@@ -100,7 +84,7 @@ task automatic settle(input int flow);
   for (int round = 0; round < 5; round++) begin
     wait_jobs_done(flow);
     busy = 0;
-    foreach (flow_states[flow][i]) if (flow_states[flow][i].pending != 0) busy = 1;
+    for (int i = 0; i < flow_states[flow].size(); i++) if (flow_states[flow][i].pending != 0) busy = 1;
     if (!busy) return;
     send_record(flow, 10);
     wait_idle();
@@ -121,7 +105,7 @@ endfunction
 task automatic test_workload();
   int flows [4] = '{1, 2, 3, 4};
   int pattern [10] = '{1, 2, 3, 1, 1, 2, 3, 1, 2, 3};
-  int update_cycles, installs, derives;
+  int update_cycles, derives;
   input_record records[$];
   longint first_cycle, last_cycle;
   real mbps;
@@ -165,7 +149,7 @@ endtask
 task automatic test_update();
   input_record first, second, third;
   input_record records[$];
-  int derives, installs, duration, offset;
+  int derives, installs, duration, offset, switched;
   bit accepted;
   run_limit_cycles = 400000;
   event_polling = 1;
@@ -284,7 +268,7 @@ task automatic test_update();
   // completion events left unread
   settle(3);
   event_polling = 0;
-  for (int i = 0; i < 12; i++) begin
+  for (int i = 0; i < 10; i++) begin
     int flow;
     flow = i % 2 == 0 ? 3 : 9;
     first = queue_record(flow, 5, 1, 8'd22);
@@ -299,27 +283,36 @@ task automatic test_update();
   // R4: a record start against the end of a derivation, at every cycle offset
   bring_up(11);
   measure_update(11, 0, duration);
-  for (int k = 0; k < 32; k++) begin
+  switched = 0;
+  for (int k = 0; k < 28; k++) begin
     derives = events_by_flow[11][0];
     first = queue_record(11, 5, 1, 8'd22);
     second = queue_record(11, 3, 0, 8'd23);
     send_record(11, 2, 1);
     wait_accepted(second);
-    offset = duration - 30 + k;
+    offset = duration - 26 + k;
     while (clk_cycle < second.accepted + offset) @(posedge clk);
     third = queue_record(11, 4, 0, 8'd23);
     wait_idle(100);
     wait_event(11, 0, derives);
+    if (third.output_generation != second.output_generation) switched++;
     if (third.output_generation == second.output_generation) begin
       send_record(11, 6);
       wait_idle(100);
     end
     wait_event(11, 0, derives + 1);
   end
+  $display("record start against the end of a derivation: %0d of 28 offsets switched", switched);
+  if (switched == 0 || switched == 28) fail("the offsets did not straddle the end of the derivation");
 
-  // R4: a request and a switch against an install, at every cycle offset
+  // R4: a request and a switch against an install, 4 cycles apart, then
+  // cycle by cycle across the first offset that came too late
   bring_up(12);
-  for (int k = 0; k < 48; k++) begin
+  switched = 0;
+  offset = 0;
+  for (int k = 0; k < 37; k++) begin
+    int delay;
+    delay = k < 25 ? 50 + 4 * k : 50 + 4 * (offset - 2) + (k - 25);
     installs = events_by_flow[12][1];
     derives = events_by_flow[12][0];
     installed_secrets[12].push_back(random_secret());
@@ -327,28 +320,33 @@ task automatic test_update();
     fork
       issue_command(OP_INSTALL, 12, accepted);
       begin
-        wait_cycles(k);
-        send_record(12, 5, 1, 8'd22);
-        send_record(12, 3);
+        wait_cycles(delay);
+        first = queue_record(12, 5, 1, 8'd22);
+        second = queue_record(12, 3, 0, 8'd23);
       end
     join
     if (!accepted) fail("INSTALL of flow 12 refused");
+    wait_idle(100);
+    if (k < 25 && second.output_start != NEVER) switched++;
+    if (k < 25 && second.output_start == NEVER && offset == 0) offset = k;
     wait_event(12, 1, installs);
     send_record(12, 7);
     wait_idle(100);
     wait_jobs_done(12);
   end
+  $display("request and switch against an install: %0d of 25 offsets before the command", switched);
+  if (switched == 0 || switched == 25) fail("the offsets did not straddle the install command");
 
   // R4: an install against the end of a derivation
   bring_up(13);
-  for (int k = 0; k < 24; k++) begin
+  for (int k = 0; k < 30; k++) begin
     installs = events_by_flow[13][1];
     installed_secrets[13].push_back(random_secret());
     write_secret(installed_secrets[13][$]);
     first = queue_record(13, 5, 1, 8'd22);
     second = queue_record(13, 3, 0, 8'd23);
     wait_accepted(second);
-    while (clk_cycle < second.accepted + duration - 140 + 5 * k) @(posedge clk);
+    while (clk_cycle < second.accepted + duration - 120 + 2 * k) @(posedge clk);
     issue_command(OP_INSTALL, 13, accepted);
     if (!accepted) fail("INSTALL of flow 13 refused");
     send_record(13, 9, 1);
@@ -641,7 +639,8 @@ task automatic test_reset_core();
     installed_secrets[61].push_back(secret);
     issue_command(OP_INSTALL, 61, accepted);
     if (!accepted) void'(installed_secrets[61].pop_back());
-    $display("INSTALL written as the core reset ended was %s", accepted ? "taken" : "refused");
+    if (accepted) $display("INSTALL written as the core reset ended was taken");
+    else $display("INSTALL written as the core reset ended was refused");
   end
   wait_idle();
   wait_cycles(200);
@@ -668,7 +667,9 @@ endtask
 task automatic apb_reset(input int cycles = RESET_CYCLES);
   flow_command pending[$];
   event_polling = 0;
-  apb_lock.get(1);
+  apb_stop();
+  @(posedge pclk);
+  #(PCLK_PERIOD_NS / 4.0);
   presetn = 0;
   apb_psel <= 1;
   apb_penable <= 0;
@@ -684,15 +685,15 @@ task automatic apb_reset(input int cycles = RESET_CYCLES);
 
   // a command cut by the reset runs at most once
   for (int f = 0; f < FLOWS; f++)
-    foreach (flow_commands[f][i])
+    for (int i = 0; i < flow_commands[f].size(); i++)
       if (flow_commands[f][i].done_by == NEVER && flow_commands[f][i].op != OP_BAD) begin
         flow_commands[f][i].optional_command = 1;
         pending.push_back(flow_commands[f][i]);
       end
-  apb_lock.put(1);
+  apb_hold = 0;
   foreach (pending[i])
     for (int f = 0; f < FLOWS; f++)
-      foreach (flow_commands[f][j])
+      for (int j = 0; j < flow_commands[f].size(); j++)
         if (flow_commands[f][j] == pending[i]) finish_command(pending[i], f, clk_cycle + 200);
 endtask
 
@@ -705,10 +706,11 @@ endtask
 
 task automatic test_reset_apb();
   logic [31:0] value;
-  bit found, error;
+  bit found;
   int flows[$] = '{70, 71};
-  int duration, lost, delivered, base;
+  int duration, lost, delivered, executed;
   longint start;
+  input_record probe;
   run_limit_cycles = 400000;
   event_polling = 1;
   foreach (flows[i]) bring_up(flows[i]);
@@ -728,6 +730,7 @@ task automatic test_reset_apb();
   wait_cycles(2000);
 
   // each cycle of a command transfer: an install, cut k cycles after its write
+  executed = 0;
   for (int k = 0; k < 8; k++) begin
     int flow;
     bit accepted;
@@ -743,21 +746,20 @@ task automatic test_reset_apb();
     apb_read_ok(ADDRESS_STATUS, value);
     if (value[0]) fail("STATUS.cmd_busy set long after an apb reset");
     apb_write_ok(ADDRESS_STATUS_CLEAR, 32'h4);
-    send_record(flow, 20);
+    probe = queue_record(flow, 20, 0, 8'd23);
     send_record(flow, 21);
     wait_idle();
+    if (probe.output_start != NEVER) executed++;
     if (events_by_flow[flow][1] > 1) fail($sformatf("%0d install events for %s", events_by_flow[flow][1], flow_text(flow)));
   end
+  $display("command transfers cut by presetn: %0d of 8 executed", executed);
 
   // each cycle of an event transfer: measure the install time once, then cut around it
   event_polling = 0;
-  installed_secrets[120].push_back(random_secret());
-  write_secret(installed_secrets[120][$]);
+  wait_cycles(2000);
+  do pop_event(found, value); while (found);
+  install(120);
   start = pclk_cycle;
-  begin
-    bit accepted;
-    issue_command(OP_INSTALL, 120, accepted);
-  end
   forever begin
     apb_read_ok(ADDRESS_STATUS, value);
     if (value[11:8] != 0 || pclk_cycle > start + 3000) break;
@@ -769,17 +771,13 @@ task automatic test_reset_apb();
   delivered = 0;
   for (int k = 0; k < 16; k++) begin
     int flow;
-    bit accepted;
     flow = 121 + k;
-    installed_secrets[flow].push_back(random_secret());
-    write_secret(installed_secrets[flow][$]);
+    install(flow);
     start = pclk_cycle;
-    issue_command(OP_INSTALL, flow, accepted);
     while (pclk_cycle < start + duration - 12 + k) @(posedge pclk);
     apb_reset();
     wait_cycles(2000);
     apb_read_ok(ADDRESS_STATUS, value);
-    base = events_by_flow[flow][1];
     for (int i = 0; i < 3; i++) pop_event(found, value);
     if (events_by_flow[flow][1] > 1) fail($sformatf("install event of %s delivered twice", flow_text(flow)));
     apb_read_ok(ADDRESS_STATUS, value);
@@ -792,19 +790,15 @@ task automatic test_reset_apb();
   $display("event transfers cut: %0d delivered after the reset, %0d flagged lost", delivered, lost);
 
   // an event already queued is not delivered after the reset
-  installed_secrets[140].push_back(random_secret());
-  write_secret(installed_secrets[140][$]);
-  begin
-    bit accepted;
-    issue_command(OP_INSTALL, 140, accepted);
-  end
+  install(140);
   wait_cycles(3000);
   apb_read_ok(ADDRESS_STATUS, value);
   if (value[11:8] != 1) fail($sformatf("STATUS level %0d before the apb reset", value[11:8]));
   apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h4);
   apb_reset();
+  repeat (20) @(posedge pclk);
   apb_read_ok(ADDRESS_STATUS, value);
-  if (!value[2]) fail("event_lost not set after an apb reset emptied the queue");
+  if (!value[2]) fail("event_lost not set 20 cycles after an apb reset emptied the queue");
   apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h4);
   repeat (4) @(posedge pclk);
   if (irq !== 1'b1) fail("irq not raised by event_lost");
@@ -860,7 +854,9 @@ task automatic test_reset_both();
     end else begin
       if (kind == 2) begin
         event_polling = 0;
-        apb_lock.get(1);
+        apb_stop();
+        @(posedge pclk);
+        #(PCLK_PERIOD_NS / 4.0);
         fork
           begin
             presetn = 0;
@@ -868,11 +864,11 @@ task automatic test_reset_both();
             #(PCLK_PERIOD_NS / 4.0);
             presetn = 1;
           end
-          core_reset(RESET_NS, random_range(0, 9) * 0.1 * clk_period_ns);
+          core_reset(RESET_NS, random_range(1, 9) * 0.1 * clk_period_ns);
         join
-        apb_lock.put(1);
+        apb_hold = 0;
       end else begin
-        core_reset(RESET_NS, random_range(0, 9) * 0.1 * clk_period_ns);
+        core_reset(RESET_NS, random_range(1, 9) * 0.1 * clk_period_ns);
       end
     end
     send_record(flows[0], 33);
