@@ -263,6 +263,14 @@ ktx_keysched u_keysched (
     .busy          (keysched_busy)
 );
 
+// stream handshakes
+// the port flops clear only at the next clock edge, so the asynchronously asserted reset closes both at once
+wire framer_tready;
+wire framer_tvalid;
+
+assign s_axis_tready = framer_tready & core_rst_n;
+assign m_axis_tvalid = framer_tvalid & core_rst_n;
+
 ktx_framer #(
     .LANES (LANES),
     .TAGW  (TAGW)
@@ -274,12 +282,12 @@ ktx_framer #(
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
+    .s_axis_tready    (framer_tready),
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tkeep     (m_axis_tkeep),
     .m_axis_tuser     (m_axis_tuser),
     .m_axis_tlast     (m_axis_tlast),
-    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tvalid    (framer_tvalid),
     .m_axis_tready    (m_axis_tready),
     .ctx_req_valid    (ctx_req_valid),
     .ctx_req_ready    (ctx_req_ready),
