@@ -29,7 +29,8 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# each lies along a long edge turned by 90 degrees, with its pins facing the core
+# columns across the strip, pins facing the core on either side, since the router reaches the fakeram pins only
+# along M4 from the side they face in the kit's orientation
 proc find_macro {master name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -44,56 +45,41 @@ proc find_macro {master name} {
     return [lindex $found 0]
 }
 
-# shifts the macro west, or east at the die's edge, until its signal pins sit on M5 tracks, where V4 reaches them
-set m5 [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [lindex [$m5 getGridPatternX 0] 0]
-set m5_pitch [lindex [$m5 getGridPatternX 0] 2]
+# raises the macro until its signal pins sit on M4 tracks
+set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4 getGridPatternY 0] 0]
+set m4_pitch [lindex [$m4 getGridPatternY 0] 2]
 proc pin_offset {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        return [expr {($centre - $::m5_origin) % $::m5_pitch}]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [expr {($centre - $::m4_origin) % $::m4_pitch}]
     }
 }
 
-proc pin_height {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set box [$iterm getBBox]
-        return [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-}
-
-# of the two quarter turns, the one that brings the pins to the core side
-proc place_on_edge {inst x side} {
+# R0 has the pins on the west side, MY on the east side
+proc place_column {inst x side} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set depth [[$inst getMaster] getWidth]
-    set y [expr {$side eq "north" ? round($::height * $dbu) - $depth : 0}]
-    set x [expr {round($x * $dbu)}]
-    set turns {}
-    foreach orient {R90 R270} {
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        lappend turns [list [expr {$side eq "north" ? [pin_height $inst] : -[pin_height $inst]}] $orient]
-    }
-    $inst setOrient [lindex [lsort -integer -index 0 $turns] 0 1]
-    $inst setLocation $x $y
+    set height [[$inst getMaster] getHeight]
+    set y [expr {(round($::height * $dbu) - $height) / 2}]
+    $inst setOrient [expr {$side eq "west" ? "R0" : "MY"}]
+    $inst setLocation [expr {round($x * $dbu)}] $y
     set shift [pin_offset $inst]
-    if {$x - $shift < 0} {
-        set shift [expr {$shift - $::m5_pitch}]
-    }
-    $inst setLocation [expr {$x - $shift}] $y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {$y + ($shift ? $::m4_pitch - $shift : 0)}]
     $inst setPlacementStatus FIRM
+    return [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 
-set edge 84.0
-place_on_edge [find_macro fakeram7_256x256 u_secret] 0.0 north
-place_on_edge [find_macro fakeram_256x128 u_key0] [expr {$width - 2 * $edge}] north
-place_on_edge [find_macro fakeram_256x128 u_key1] [expr {$width - $edge}] north
-place_on_edge [find_macro fakeram7_256x256 u_ivseq] $edge south
-place_on_edge [find_macro fakeram_256x128 u_hkey0] [expr {$width - 2 * $edge}] south
-place_on_edge [find_macro fakeram_256x128 u_hkey1] [expr {$width - $edge}] south
+# west to east: register block and key schedule, u_secret and u_ivseq back to back, context manager,
+# key pair, framer, H key pair, lanes and GHASH
+set gap 1.08
+set x [place_column [find_macro fakeram7_256x256 u_secret] 46.0 west]
+set x [place_column [find_macro fakeram7_256x256 u_ivseq] [expr {$x + $gap}] east]
+set x [place_column [find_macro fakeram_256x128 u_key0] [expr {$x + 74.0}] west]
+set x [place_column [find_macro fakeram_256x128 u_key1] [expr {$x + $gap}] east]
+set x [place_column [find_macro fakeram_256x128 u_hkey0] [expr {$x + 66.0}] west]
+set x [place_column [find_macro fakeram_256x128 u_hkey1] [expr {$x + $gap}] east]
 
 # every signal pin of every macro must now lie on a track
 foreach inst [$block getInsts] {
@@ -101,8 +87,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        if {([$box xMin] + [$box xMax]) / 2 % $m5_pitch != $m5_origin % $m5_pitch} {
-            puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is off the M5 tracks"
+        if {([$box yMin] + [$box yMax]) / 2 % $m4_pitch != $m4_origin % $m4_pitch} {
+            puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is off the M4 tracks"
             exit 1
         }
     }
@@ -125,8 +111,7 @@ swap_scan_flops
 source flow/pdn.tcl
 
 # pins
-# streams on their neighbours' edges between the macros, in bus order from west to east and evenly spread
-# the rest on the west edge below u_secret
+# streams on their neighbours' edges in bus order from west to east and evenly spread, the rest on the west edge
 proc stream_ports {prefix fields} {
     set names {}
     foreach field $fields {
@@ -157,15 +142,14 @@ proc spread_pins {names edge from to} {
     }
 }
 
-set secret_box [[find_macro fakeram7_256x256 u_secret] getBBox]
+# streams over the framer, from the key pair to the H key pair
 set key0_box [[find_macro fakeram_256x128 u_key0] getBBox]
-set ivseq_box [[find_macro fakeram7_256x256 u_ivseq] getBBox]
-set hkey0_box [[find_macro fakeram_256x128 u_hkey0] getBBox]
+set hkey1_box [[find_macro fakeram_256x128 u_hkey1] getBBox]
 set margin 2.0
 spread_pins [stream_ports s_axis_ {tdata tkeep tuser tlast tvalid tready}] north \
-    [expr {[$secret_box xMax] / double($dbu) + $margin}] [expr {[$key0_box xMin] / double($dbu) - $margin}]
+    [expr {[$key0_box xMin] / double($dbu)}] [expr {[$hkey1_box xMax] / double($dbu)}]
 spread_pins [stream_ports m_axis_ {tdata tkeep tuser tlast tvalid tready}] south \
-    [expr {[$ivseq_box xMax] / double($dbu) + $margin}] [expr {[$hkey0_box xMin] / double($dbu) - $margin}]
+    [expr {[$key0_box xMin] / double($dbu)}] [expr {[$hkey1_box xMax] / double($dbu)}]
 
 proc ports_matching {patterns} {
     set names {}
@@ -181,7 +165,7 @@ proc ports_matching {patterns} {
 }
 
 set_io_pin_constraint -pin_names [ports_matching {apb_* irq clk rst_n pclk presetn test_mode scan_*}] \
-    -region left:$margin-[expr {[$secret_box yMin] / double($dbu) - $margin}]
+    -region left:$margin-[expr {$height - $margin}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 save floorplan

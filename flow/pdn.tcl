@@ -23,12 +23,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
-# a turned macro's M4 supply stripes run north to south, parallel to M5, so M6 straps cross them
-# and reach down by V4 and V5 stacks
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x256} -orient {R90 R270} \
-    -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M6}
+# the macros' M4 supply stripes run east to west, so M5 straps across them reach down by V4
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x256} -orient {R0 MY} \
+    -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -19,16 +19,15 @@ PIN_SIDES = [
     ("scan_*", "west"),
 ]
 
-MACRO_EDGES = {
-    "u_secret": "north",
-    "u_key0": "north",
-    "u_key1": "north",
-    "u_ivseq": "south",
-    "u_hkey0": "south",
-    "u_hkey1": "south",
-}
-
-FACING = {"north": "south", "south": "north"}
+# west to east, with the side that each macro's pins face
+MACRO_COLUMNS = [
+    ("u_secret", "west"),
+    ("u_ivseq", "east"),
+    ("u_key0", "west"),
+    ("u_key1", "east"),
+    ("u_hkey0", "west"),
+    ("u_hkey1", "east"),
+]
 
 
 def placed_point(orient, x, y, width, height):
@@ -133,9 +132,9 @@ def main():
     parser.add_argument("--utilization", type=float, default=53.0, help="target in percent")
     parser.add_argument("--synthesized", help="synthesized netlist whose cell area fixes the outline")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="in percentage points")
-    parser.add_argument("--edge-tolerance", type=float, default=5.0, help="macro to die edge in um")
-    parser.add_argument("--ivseq-span", type=float, nargs=2, default=[84.0, 168.0], help="x range in um")
-    parser.add_argument("--position-tolerance", type=float, default=10.0, help="for the ivseq span in um")
+    parser.add_argument("--edge-tolerance", type=float, default=5.0, help="pin to die edge in um")
+    parser.add_argument("--min-core", type=float, default=40.0, help="core in front of a macro's pins in um")
+    parser.add_argument("--centre-tolerance", type=float, default=2.0, help="macro off the core's middle in um")
     parser.add_argument("--chains", help="chain list, one 'chain instance' line per flop in shift order")
     parser.add_argument("--require-chains", action="store_true", help="fail when no chains are given")
     args = parser.parse_args()
@@ -232,9 +231,9 @@ def check(args):
         if not any(fnmatch.fnmatchcase(name, pattern) for name in layout.pins):
             failures.append(f"no pin matches {pattern}")
 
-    # macros by role
+    # macro columns
     boxes = {}
-    for role, edge in MACRO_EDGES.items():
+    for role, face_wanted in MACRO_COLUMNS:
         found = [name for name in blocks if re.search(rf"(^|/){role}(/|$)", name)]
         if len(found) != 1:
             failures.append(f"{len(found)} macros match {role}, expected one")
@@ -246,47 +245,47 @@ def check(args):
             continue
         box = placed_box(macro, place, units)
         boxes[role] = box
-        distance = die[3] - box[3] if edge == "north" else box[1] - die[1]
-        if distance > args.edge_tolerance:
-            failures.append(f"{role} ({name}) is {distance:.2f} um from the {edge} edge")
+        if box[0] < die[0] or box[2] > die[2] or box[1] < die[1] or box[3] > die[3]:
+            failures.append(f"{role} ({name}) reaches outside the die")
+        off_centre = (box[1] - die[1]) - (die[3] - box[3])
+        if abs(off_centre) > 2 * args.centre_tolerance:
+            failures.append(f"{role} ({name}) is {off_centre / 2:.2f} um off the middle of the core")
         face = pin_face(macro, place[2])
-        if face != FACING[edge]:
+        if face != face_wanted:
             failures.append(f"{role} ({name}) placed {place[2]} has its pins on its {face} side, "
-                            f"expected {FACING[edge]} towards the core")
-    extra = set(blocks) - {name for name in blocks for role in MACRO_EDGES
+                            f"expected {face_wanted}")
+    extra = set(blocks) - {name for name in blocks for role, _ in MACRO_COLUMNS
                            if re.search(rf"(^|/){role}(/|$)", name)}
     for name in sorted(extra):
         failures.append(f"macro {name} has no placement rule")
 
-    # macro order along the edges
+    # order and the core in front of each pin side
+    placed = [(role, face) for role, face in MACRO_COLUMNS if role in boxes]
+    for (west, _), (east, _) in zip(placed, placed[1:]):
+        if boxes[west][2] > boxes[east][0] + 1e-6:
+            failures.append(f"{west} ends at x {boxes[west][2]:.2f}, east of {east} from x {boxes[east][0]:.2f}")
+    for index, (role, face) in enumerate(placed):
+        box = boxes[role]
+        if face == "west":
+            neighbour = boxes[placed[index - 1][0]][2] if index > 0 else die[0]
+            core = box[0] - neighbour
+        else:
+            neighbour = boxes[placed[index + 1][0]][0] if index + 1 < len(placed) else die[2]
+            core = neighbour - box[2]
+        if core < args.min_core:
+            failures.append(f"{role} has {core:.2f} um of core in front of its pins, less than {args.min_core:g}")
+
+    # stream pins between the key pairs
     def pin_xs(prefix):
         return [layout.pins[name]["place"][0] for name in layout.pins
                 if name.startswith(prefix) and layout.pins[name]["place"] is not None]
 
-    plaintext = pin_xs("s_axis_")
-    record = pin_xs("m_axis_")
-    if "u_secret" in boxes and plaintext and boxes["u_secret"][2] > min(plaintext):
-        failures.append(f"u_secret ends at x {boxes['u_secret'][2]:.2f}, east of the plaintext pins "
-                        f"from x {min(plaintext):.2f}")
-    if "u_ivseq" in boxes:
-        low, high = args.ivseq_span
-        box = boxes["u_ivseq"]
-        if box[0] < low - args.position_tolerance or box[2] > high + args.position_tolerance:
-            failures.append(f"u_ivseq spans x {box[0]:.2f} to {box[2]:.2f}, outside {low:g} to {high:g} "
-                            f"+- {args.position_tolerance:g}")
-        if record and box[2] > min(record):
-            failures.append(f"u_ivseq ends at x {box[2]:.2f}, east of the record pins from x {min(record):.2f}")
-        # track snapping can leave the two a few nm over x 84, which is no facing
-        if "u_secret" in boxes and min(box[2], boxes["u_secret"][2]) - max(box[0], boxes["u_secret"][0]) > 1.0:
-            failures.append("u_ivseq faces u_secret across the core")
-    for pair, streams in ((("u_key0", "u_key1"), plaintext), (("u_hkey0", "u_hkey1"), record)):
-        placed = [boxes[role] for role in pair if role in boxes]
-        if len(placed) != 2:
-            continue
-        if streams and min(box[0] for box in placed) < max(streams):
-            failures.append(f"{' and '.join(pair)} reach west of their stream pins at x {max(streams):.2f}")
-        if die[2] - max(box[2] for box in placed) > args.edge_tolerance:
-            failures.append(f"{' and '.join(pair)} are not at the east end")
+    if "u_key0" in boxes and "u_hkey1" in boxes:
+        for prefix in ("s_axis_", "m_axis_"):
+            outside = [x for x in pin_xs(prefix) if x < boxes["u_key0"][0] or x > boxes["u_hkey1"][2]]
+            if outside:
+                failures.append(f"{len(outside)} {prefix} pins lie outside x {boxes['u_key0'][0]:.2f} "
+                                f"to {boxes['u_hkey1'][2]:.2f}, first at x {outside[0]:.2f}")
 
     # keep-outs
     halo = args.halo

@@ -24,7 +24,7 @@ check-floorplan-bad:
 	mkdir -p $(CHECK_DIR)
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --halo 2 --min-layer M2 --max-layer M7 \
 		--utilization 30.5 > $(CHECK_DIR)/floorplan_bad.log 2>&1
-	grep "u_hkey1 (.*) is .* from the south edge" $(CHECK_DIR)/floorplan_bad.log
+	grep "u_hkey1 (.*) placed N has its pins on its west side, expected east" $(CHECK_DIR)/floorplan_bad.log
 	grep "FAIL pin s_axis_tvalid is on the west edge, expected north" $(CHECK_DIR)/floorplan_bad.log
 
 check-chains-bad:

@@ -8,14 +8,14 @@ ROW ROW_0 asap7sc7p5t 0 0 N DO 7100 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 FS DO 7100 BY 1 STEP 54 0 ;
 ROW ROW_354 asap7sc7p5t 0 95580 N DO 7100 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
-    - u_context\/u_secret\/u_mem fakeram7_256x256 + FIXED ( 0 62600 ) W ;
-    - u_context\/u_key0\/u_mem fakeram_256x128 + FIXED ( 215400 79130 ) W ;
-    - u_context\/u_key1\/u_mem fakeram_256x128 + FIXED ( 299400 79130 ) W ;
-    - u_context\/u_ivseq\/u_mem fakeram7_256x256 + FIXED ( 84000 0 ) E ;
-    - u_context\/u_hkey0\/u_mem fakeram_256x128 + FIXED ( 215400 0 ) E ;
-    - u_context\/u_hkey1\/u_mem fakeram_256x128 + FIXED ( 96000 79130 ) W ;
+    - u_context\/u_secret\/u_mem fakeram7_256x256 + FIXED ( 40000 5925 ) N ;
+    - u_context\/u_ivseq\/u_mem fakeram7_256x256 + FIXED ( 74330 5925 ) FN ;
+    - u_context\/u_key0\/u_mem fakeram_256x128 + FIXED ( 160000 5925 ) N ;
+    - u_context\/u_key1\/u_mem fakeram_256x128 + FIXED ( 177800 5925 ) FN ;
+    - u_context\/u_hkey0\/u_mem fakeram_256x128 + FIXED ( 250000 5925 ) N ;
+    - u_context\/u_hkey1\/u_mem fakeram_256x128 + FIXED ( 267800 5925 ) N ;
     - u_regs\/u_status_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 20000 40230 ) N ;
-    - u_framer\/u_valid_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 190000 40230 ) N ;
+    - u_framer\/u_valid_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 230000 40230 ) N ;
 END COMPONENTS
 PINS 13 ;
     - s_axis_tdata[0] + NET s_axis_tdata[0] + DIRECTION INPUT + USE SIGNAL
