@@ -1,7 +1,11 @@
-# the run record judges what each stage can break, and slack only once the tree is built
+# the run record judges what each stage can break, and sign-off judges slack
 switch $::env(STAGE) {
     floorplan {check_run {power_grid}}
     place {check_run {placement power_grid clocked}}
+    cts {check_run {placement power_grid clocked}}
+    route {check_run {placement routed route_violations antennas}}
+    eco {check_run {placement routed route_violations antennas}}
+    finish {check_run {}}
     check {check_run {}}
 }
 source flow/$::env(STAGE).tcl
