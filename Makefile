@@ -14,7 +14,7 @@ LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wi
 	$(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_256x256.lib
 LAYOUT_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/pdn.tcl tools/hooks/stage.tcl
 
-.PHONY: all synth floorplan place constrained early picture equivalence ci-flow cts route gds signoff clean FORCE
+.PHONY: all synth floorplan place constrained early picture equivalence ci-flow signoff clean FORCE
 all: place
 
 # content stamps
@@ -126,12 +126,22 @@ checks-ci: place
 
 ci: model-check unit function ci-flow checks-ci
 
-# stages not written yet
-cts route gds signoff:
-	@echo "make $@: this stage is not written yet" >&2
-	@exit 1
+# clock tree, routing, ECO, final views and GDS
+include flow/backend.mk
+
+# sign-off of the final layout and the project's own checks on it
+# every check runs, and any miss fails the target
+FINAL_CHECKS = CHECK_DIR=build/checks/final CHECK_DEF=build/final/$(TOP).def CHECK_NETLIST=build/final/$(TOP).v
+signoff: build/final/$(TOP).gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) || status=1; \
+	for check in check-floorplan check-vt-mix check-chains check-reset-x-netlist check-scan clocks; do \
+		$(MAKE) $(FINAL_CHECKS) $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
-	rm -rf build/stamps build/lib build/synth build/floorplan build/place build/signoff/early
+	rm -rf build/stamps build/lib build/synth build/floorplan build/place build/cts build/route build/eco build/final \
+		build/signoff build/checks
 
 FORCE:

@@ -47,12 +47,17 @@ R7     medium    A flag bank's clock gate opens only on a    The synchronized re
 R8     medium    One SHA-256 round at about 650 ps; two      The fallback is a round over two stages     placed timing of the SHA round in the
                  rounds unrolled miss by about 550 ps more.  with two compressions interleaved. The      trial placement's run record;
                  The budget was also 780 ps, not 745.        budget is 745 ps.                           ``update_cycles`` in run ``workload``
-R9     medium    ``u_secret`` and ``u_ivseq`` faced each     ``u_ivseq`` moves to x 84 to 168 on the     trial placement's congestion map and
-                 other at the west end, leaving 29.5 um of   south edge, so no two 256x256 macros        picture; floorplan check in CI
-                 core for about 90% local utilization.       face each other.
-R10    medium    The fakerams' M4 supply stripes run         Each turned macro gets M6 straps across     unconnected-supply check of the CI
-                 parallel to M5 once turned, so M5 straps    its stripes with V4 and V5 stacks, with     placement flow; ``signoff`` grid and
-                 cannot connect to them.                     its pins on M5 tracks.                      macros at the first full layout pass
+R9     medium    ``u_secret`` and ``u_ivseq`` faced each     ``u_ivseq`` moved to x 84 to 168 on the     layout picture of run ``place_6``;
+                 other at the west end, leaving 29.5 um of   south edge. Since the macros now stand      floorplan check in CI (at least 40 um of
+                 core for about 90% local utilization.       upright, ``u_secret`` and ``u_ivseq`` are   core in front of every macro's pins)
+                                                             back to back with 46 um of core west of
+                                                             them and 74 um east.
+R10    medium    The fakerams' M4 supply stripes run         Turned macros got M6 straps, but the        unconnected-supply check of the CI
+                 parallel to M5 once turned, so M5 straps    router could not enter their pins (run      placement flow; ``signoff`` grid and
+                 cannot connect to them.                     ``route_1``). The macros now stand          macros at the full layout pass
+                                                             unturned, so their stripes run east to
+                                                             west and the M5 straps of a macro grid
+                                                             cross them.
 R11    medium    28 Gb/s is one block per 5 cycles; a        The figure is the steady-state plaintext    ``FIGURE throughput_mbps`` in run
                  full-size record's plaintext rate is at     rate over full-size records, bounded at     ``workload`` against the goal of 27,940
                  most 27,945 Mb/s.                           27,945 Mb/s with two lanes.

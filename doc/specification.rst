@@ -435,29 +435,38 @@ With the plan's first estimate of 8,300 um2 of cells this is about 384
 by 96 um. The die is fixed at RTL freeze from the synthesized cell area
 (``doc/integration.rst``).
 
-The macros lie along the long edges, turned by 90 degrees so that their
-84 um side runs along the edge and their pins face the core (north R90,
-south R270). Their pins are M4 squares, reached by V4 from M5, so each
-macro is placed with its pins on M5 tracks. West to east, the north edge
-holds ``u_secret`` (x 0 to 84), the plaintext pins, then ``u_key0`` and
-``u_key1`` at the east end, and the south edge holds ``u_ivseq`` (x 84
-to 168), the record pins, then ``u_hkey0`` and ``u_hkey1`` at the east
-end. No two 256x256 macros face each other, so the narrowest core
-between macros is about 62 um at 96 um of height. APB, interrupt, clocks,
-resets and scan are on the west edge.
+The macros stand unturned in three pairs across the strip, each pair back
+to back with its pins facing the core on both sides. A fakeram pin is an
+M4 square on the macro's west edge in the kit's orientation (R0), and the
+router can reach it only along M4 from that side, so no macro is turned
+by 90 degrees. Each macro is 84 um tall in the middle of the 103.68 um
+core, with about 10 um of core above and below it, and its pins lie on
+M4 tracks. West to east:
 
-The register block and key schedule sit in the west under ``u_secret``,
-the context manager over ``u_ivseq``, the framer between the two
-streams, and the lanes and GHASH in the east between the key macros. A
-key read then crosses at most about 60 um of core.
+==========  ===========  ===========  ====================================
+macro       x (um)       orientation  core in front of the pins
+==========  ===========  ===========  ====================================
+u_secret    46 to 79     R0 (west)    register block and key schedule
+u_ivseq     80 to 114    MY (east)    context manager
+u_key0      188 to 204   R0 (west)    context manager
+u_key1      205 to 222   MY (east)    framer
+u_hkey0     288 to 305   R0 (west)    framer
+u_hkey1     306 to 323   MY (east)    lanes and GHASH
+==========  ===========  ===========  ====================================
+
+The streams' pins are on the north (plaintext) and south (records) edges
+between ``u_key0`` and ``u_hkey1``, over the framer. APB, interrupt,
+clocks, resets and scan are on the west edge. Each macro's read data is
+registered in its wrapper beside its pins, so a key or H read crosses the
+strip to the context manager's output register in the next cycle, over
+the macros on M5 to M7.
 
 Signals use M1 to M7 and the macros block M1 to M4. The supplies run as
 rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9 fed from
-bump points at a 50 um pitch. A turned macro's M4 supply stripes run
-parallel to M5, so each macro gets a grid of M6 straps across them with
-V4 and V5 stacks at the kit's cut pitches. The static IR drop must stay
-within 3% per rail with 2.5 mW in each 256x128 macro and 4 mW in each
-256x256 macro.
+bump points at a 50 um pitch. The macros' M4 supply stripes run east to
+west, so each macro gets a grid of M5 straps across them, joined to the
+M6 and M7 straps above. The static IR drop must stay within 3% per rail
+with 2.5 mW in each 256x128 macro and 4 mW in each 256x256 macro.
 
 Timing budget
 -------------
