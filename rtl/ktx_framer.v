@@ -220,6 +220,8 @@ module ktx_framer #(
   reg [127:0]     slot_data [0:SLOTS-1];
 
   // buffer read ports
+  // a stage takes a slot only once, since a slot keeps its bits until it is freed and a stage's
+  // pointer can come round to it again while the output is stalled
   reg         issue_busy;
   reg         xor_key;
   reg [127:0] xor_stream;
@@ -251,15 +253,15 @@ module ktx_framer #(
       if (issue_slot == s[SW-1:0])
         issue_busy = slot_busy[s];
       if (xor_slot == s[SW-1:0]) begin
-        xor_key = slot_key[s];
+        xor_key = slot_key[s] && !slot_ct[s];
         xor_stream = slot_data[s];
       end
       if (hash_slot == s[SW-1:0]) begin
-        hash_ct = slot_ct[s];
+        hash_ct = slot_ct[s] && !slot_hashed[s];
         hash_data = slot_data[s];
       end
       if (out_slot == s[SW-1:0]) begin
-        out_ct = slot_ct[s];
+        out_ct = slot_ct[s] && !slot_sent[s];
         out_data = slot_data[s];
       end
     end

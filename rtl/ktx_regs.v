@@ -109,9 +109,14 @@ wire secret_write;
 
 assign secret_write = write_access && apb_paddr[11:5] == ADDR_SECRET[11:5] && apb_paddr[1:0] == 2'd0;
 
+// one constant-index write a word, since the flattened netlist of a variable part-select
+// gets a negative shift offset that Verilator reads wrongly
+integer word;
+
 always @(posedge pclk) begin
-    if (secret_write)
-        secret[32*apb_paddr[4:2] +: 32] <= apb_pwdata;
+    for (word = 0; word < 8; word = word + 1)
+        if (secret_write && apb_paddr[4:2] == word)
+            secret[32*word +: 32] <= apb_pwdata;
     if (write_access && apb_paddr == ADDR_LIMIT_LO)
         limit[31:0] <= apb_pwdata;
     if (write_access && apb_paddr == ADDR_LIMIT_HI)
