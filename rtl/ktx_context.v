@@ -439,10 +439,13 @@ always @(posedge clk) begin
                   bad_valid && !take_bad && !bad_flow_active;
         cmd_seen_q <= cmd_valid && !take_cmd;
         cmd_active_q <= cmd_flow_active;
-        cmd_install_q <= cmd_op == CMD_INSTALL;
-        cmd_retire_q <= cmd_op == CMD_RETIRE;
-        cmd_limit_q <= cmd_op == CMD_LIMIT;
-        cmd_clear_q <= cmd_op == CMD_CLEAR;
+        // the op comes across from pclk, so it is taken only while the synchronized request is up
+        if (cmd_valid) begin
+            cmd_install_q <= cmd_op == CMD_INSTALL;
+            cmd_retire_q <= cmd_op == CMD_RETIRE;
+            cmd_limit_q <= cmd_op == CMD_LIMIT;
+            cmd_clear_q <= cmd_op == CMD_CLEAR;
+        end
         bad_seen_q <= bad_valid && !take_bad;
         bad_active_q <= bad_flow_active;
         cmd_started_q <= take_start && cand_q == cmd_flow;
