@@ -66,6 +66,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=apb",
+      "+test=flows",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both"

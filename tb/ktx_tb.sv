@@ -306,14 +306,21 @@ endfunction
 // output ready
 
 int ready_percent;
+int ready_hold;
 
 initial begin
   ready_percent = 100;
+  ready_hold = 0;
   m_axis_tready = 0;
 end
 
 always @(posedge clk)
-  m_axis_tready <= ready_percent >= 100 ? 1'b1 : (random_range(1, 100) <= ready_percent);
+  if (ready_hold > 0) begin
+    m_axis_tready <= 0;
+    ready_hold--;
+  end else begin
+    m_axis_tready <= ready_percent >= 100 ? 1'b1 : (random_range(1, 100) <= ready_percent);
+  end
 
 // scoreboard
 
@@ -1141,7 +1148,8 @@ initial begin
   repeat (4) @(posedge pclk);
 
   setup_done = 1;
-  if (!(test_name inside {"workload", "update", "errors", "stalls", "apb", "reset_core", "reset_apb", "reset_both"})) begin
+  if (!(test_name inside {"workload", "update", "errors", "stalls", "apb", "flows", "reset_core", "reset_apb",
+                          "reset_both"})) begin
     fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
@@ -1186,6 +1194,14 @@ initial begin
   wait (setup_done);
   if (test_name == "apb") begin
     test_apb();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "flows") begin
+    test_flows();
     finish_run();
   end
 end

@@ -421,7 +421,7 @@ endtask
 // random backpressure
 
 task automatic test_stalls();
-  int flows [6] = '{30, 31, 32, 33, 34, 35};
+  int flows [6] = '{30, 31, 32, 33, 34, 226};
   int flow, length, choice;
   run_limit_cycles = 200000;
   event_polling = 1;
@@ -435,6 +435,9 @@ task automatic test_stalls();
   input_gap_max = 5;
   for (int i = 0; i < 360; i++) begin
     if (i % 60 == 59) ready_percent = random_range(30, 95);
+
+    // long enough to fill the keystream buffer, so the dispatcher must wait
+    if (i % 24 == 11) ready_hold = random_range(80, 400);
     choice = random_range(1, 100);
     flow = flows[random_range(0, 5)];
     if (choice <= 80) length = random_range(1, 48);
@@ -597,6 +600,45 @@ task automatic test_apb();
   apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h0);
 endtask
 
+// every flow once
+
+// Each flow is installed and retired while its install runs, so the retire
+// must wait for the job. The flow's record goes after its install event,
+// when the job has surely ended, and must be dropped. The order strides over
+// the flag banks.
+task automatic test_flows();
+  logic [255:0] secret;
+  bit accepted;
+  int flow, previous;
+  run_limit_cycles = 250000;
+  event_polling = 1;
+  secret = random_secret();
+  write_secret(secret);
+  previous = -1;
+  for (int k = 0; k < FLOWS; k++) begin
+    flow = (k * 37) % FLOWS;
+    installed_secrets[flow].push_back(secret);
+    issue_command(OP_INSTALL, flow, accepted);
+    if (!accepted) fail($sformatf("INSTALL of %s refused", flow_text(flow)));
+    retire(flow);
+    if (previous >= 0) begin
+      wait_event(previous, 1, 0);
+      send_record(previous, 1 + k % 16);
+    end
+    previous = flow;
+  end
+  wait_event(previous, 1, 0);
+  send_record(previous, 16);
+  wait_idle();
+  for (int f = 0; f < FLOWS; f++) wait_event(f, 1, 0);
+  wait_cycles(2000);
+  for (int f = 0; f < FLOWS; f++)
+    if (events_by_flow[f][1] != 1 || events_by_flow[f][0] != 0)
+      fail($sformatf("%s posted %0d install and %0d derive events for one install", flow_text(f),
+                     events_by_flow[f][1], events_by_flow[f][0]));
+  check_error_registers();
+endtask
+
 // core reset alone
 
 task automatic test_reset_core();
@@ -714,6 +756,19 @@ task automatic test_reset_apb();
   run_limit_cycles = 400000;
   event_polling = 1;
   foreach (flows[i]) bring_up(flows[i]);
+
+  // with no event queued or in flight and every credit home, nothing is lost
+  event_polling = 0;
+  repeat (20) @(posedge pclk);
+  do pop_event(found, value); while (found);
+  repeat (40) @(posedge pclk);
+  apb_read_ok(ADDRESS_STATUS, value);
+  if (value[11:8] != 0 || value[2]) fail($sformatf("STATUS is %08x before an apb reset on an idle queue", value));
+  apb_reset();
+  repeat (30) @(posedge pclk);
+  apb_read_ok(ADDRESS_STATUS, value);
+  if (value[2]) fail("event_lost set by an apb reset that found no event queued or in flight");
+  event_polling = 1;
 
   // mid-traffic
   fork
