@@ -118,7 +118,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%_tb.sv $(RTL) FORCE
 	touch $@
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
 checks-ci: place
 	$(MAKE) check-floorplan check-vt-mix check-chains check-reset-x check-scan
