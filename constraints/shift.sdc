@@ -24,23 +24,33 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
 
-# clk: streams, core reset and chains 0 to 14
+# clk: streams and chains 0 to 14
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast m_axis_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# pclk: apb, interrupt, apb reset and chain 15
+# pclk: apb, interrupt and chain 15
 set apb [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* presetn scan_in[15]}]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[15]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out[15]}]
 set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# asynchronous resets
+# test mode takes rst_n past its synchronizer to the registers and to s_axis_tready and m_axis_tvalid; the tester
+# changes it only between clock pulses and holds it while they run, so it keeps a bound of one test period and no hold
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# presetn likewise, which test mode takes past its synchronizer to the apb registers, apb_prdata, apb_pready,
+# apb_pslverr and irq
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
 # the two trees are not balanced against each other, so a crossing keeps only a bound of one test period

@@ -41,9 +41,23 @@ reason = "test mode takes each reset straight from its port past the synchronize
 
 [[crossing]]
 scheme = "reset"
+modes = ["capture"]
+from = ["u_core_reset.stage2*", "u_apb_reset.stage2*"]
+reason = "each domain's synchronized reset enters the other domain through a two-stage reset synchronizer, as in func"
+
+# resets in func
+[[crossing]]
+scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "presetn", "u_core_reset.stage2*", "u_apb_reset.stage2*"]
+to = ["u_core_reset.stage*", "u_apb_reset.stage*", "u_regs.u_core_reset_pclk.stage*", "u_regs.u_apb_reset_clk.stage*"]
 reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "past its synchronizers a reset reaches the logic only through the asynchronous clear of the last stage, and every register behind it takes the reset synchronously; the reset is held for at least 40 ns, so a register that samples the falling edge late takes its reset value at the next edges, and the stream handshakes are closed by the same clear at once"
 
 # four-phase handshakes between clk and pclk
 [[crossing]]
