@@ -124,10 +124,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# slew and load repair
+# the timer gives no slew to the nets behind a constant of case analysis, while sign-off times the test controls'
+# nets all the same, so they are freed for this repair, which keeps 10% inside each limit
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc constraints/func.sdc
+
 # timing repair
 # hold is repaired to 10 ps past its checks, which hold the macros' 50 ps and the 8 ps of uncertainty already,
 # so that routing and extraction can take some of it back
-repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -83,9 +83,24 @@ dict for {scene sides} $before {
         set hold 1
     }
 }
+
+# slew and load limits
+# the timer gives no slew to the nets behind a constant of case analysis, which every mode puts on the test
+# controls, while sign-off times them all the same, so they are freed in the functional mode for the count and
+# the repair, which keeps 10% inside each limit for the difference from sign-off's extraction
+set limit_margin 10
+set_mode func
+unset_case_analysis [get_ports {test_mode scan_en}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set near_limit 0
+foreach {slack limit} [list [sta::max_slew_check_slack] [sta::max_slew_check_limit] \
+                           [sta::max_capacitance_check_slack] [sta::max_capacitance_check_limit]] {
+    if {$slack < $limit * $limit_margin / 100.0} {
+        set near_limit 1
+    }
+}
 puts "eco: $limits pins over a slew or capacitance limit"
-if {!$setup && !$hold && !$limits} {
+if {!$setup && !$hold && !$near_limit} {
     puts "eco: nothing to repair on the routed database"
     save eco
     exit 0
@@ -101,9 +116,10 @@ foreach inst [$block getInsts] {
 # buffers and resizing on the extracted wires, placed into the free sites around them
 remove_fillers
 global_route -start_incremental
-if {$limits} {
-    repair_design
+if {$near_limit} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 }
+read_sdc -mode func constraints/func.sdc
 if {$setup} {
     repair_timing -setup -repair_tns 100 -skip_pin_swap
 }
@@ -143,23 +159,21 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # the database goes out before extraction, which drops the router's patches
+# its DEF is held back until the route and the extraction have passed, so that make runs the stage again
 save eco
+file rename -force build/eco/$top.def build/eco/$top.unchecked.def
 
 # router violations
-# the database stays for inspection and the DEF goes, so that make runs the stage again
-set violations 0
-if {[file exists build/eco/drc.rpt]} {
-    set report [open build/eco/drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
+# the database stays for inspection
+set violations [detailed_route_num_drvs]
 puts "eco: $violations router violations"
-if {$violations > 0} {
-    file delete build/eco/$top.def
-}
 
 # timing after the repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# an extraction that refuses the layout leaves no parasitics to judge the repair by, so it fails the stage
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "ERROR: extraction refused the layout: $message"
+    exit 1
+}
 write_spef build/eco/$top.spef
 read_spef build/eco/$top.spef
 failing
@@ -171,3 +185,4 @@ foreach scene {ss_func ff_shift} {
 if {$violations > 0} {
     exit 1
 }
+file rename -force build/eco/$top.unchecked.def build/eco/$top.def

@@ -16,7 +16,11 @@ global_placement -timing_driven -virtual_cts -density 0.65 -incremental
 # ports and repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# the timer gives no slew to the nets behind a constant of case analysis, while sign-off times the test controls'
+# nets all the same, so they are freed for the slew and load repair, which keeps 10% inside each limit
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc constraints/func.sdc
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -58,8 +58,12 @@ estimate_parasitics -global_routing
 summary global
 
 # repair on global routes
+# the timer gives no slew to the nets behind a constant of case analysis, while sign-off times the test controls'
+# nets all the same, so they are freed for the slew and load repair, which keeps 10% inside each limit
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc constraints/func.sdc
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -71,8 +75,8 @@ report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_
 report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded > build/route/global_hold_ff.rpt
 
 # judged before detailed routing
-# global_route stops on overflow by itself, and here each clock may miss setup by at most 5% of its period,
-# while hold must be met
+# global_route and its incremental end stop with an error on overflow, since neither is given -allow_congestion,
+# and here each clock may miss setup by at most 5% of its period, while hold must be met
 set far 0
 foreach clock {clk pclk} {
     set limit [expr {-0.05 * [get_property [get_clocks $clock] period]}]
@@ -121,23 +125,20 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # the database goes out before extraction, which drops the router's patches
+# its DEF is held back until the route and the extraction have passed, so that make runs the stage again
 save route
+file rename -force build/route/$top.def build/route/$top.unchecked.def
 
 # router violations
-# the database stays for inspection and the DEF goes, so that make runs the stage again
-set violations 0
-if {[file exists build/route/drc.rpt]} {
-    set report [open build/route/drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
+# the database stays for inspection
+set violations [detailed_route_num_drvs]
 puts "route: $violations router violations, $antennas antenna violations"
-if {$violations > 0 || $antennas > 0} {
-    file delete build/route/$top.def
-}
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "ERROR: extraction refused the layout: $message"
+    exit 1
+}
 write_spef build/route/$top.spef
 read_spef build/route/$top.spef
 summary extracted
@@ -147,3 +148,4 @@ report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_
 if {$violations > 0 || $antennas > 0} {
     exit 1
 }
+file rename -force build/route/$top.unchecked.def build/route/$top.def
