@@ -130,11 +130,11 @@ ci: model-check unit function ci-flow checks-ci
 include flow/backend.mk
 
 # sign-off of the final layout and the project's own checks on it
-# every check runs, and any miss fails the target
+# every check runs, and any miss fails the target; the command writes its figures to runs/signoff.csv
 FINAL_CHECKS = CHECK_DIR=build/checks/final CHECK_DEF=build/final/$(TOP).def CHECK_NETLIST=build/final/$(TOP).v
 signoff: build/final/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --record --out build/signoff/full -j $(THREADS) || status=1; \
 	for check in check-floorplan check-vt-mix check-chains check-reset-x-netlist check-scan clocks; do \
 		$(MAKE) $(FINAL_CHECKS) $$check || status=1; \
 	done; \
