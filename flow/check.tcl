@@ -17,8 +17,14 @@ foreach line [split $found "\n"] {
         puts $line
     }
 }
+# an asynchronous input has no port budget, and counts as constrained where a delay limit times its paths
 set names [open build/place/unconstrained_$mode.txt w]
 foreach name [lsort -unique $listed] {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [llength [find_timing_paths -from $port -path_delay max]]} {
+        puts "bounded by a delay limit: $name"
+        continue
+    }
     puts $names $name
 }
 close $names
