@@ -40,7 +40,7 @@ port                 dir  width  clock    description
 ``test_mode``        in   1               0 in function, 1 in scan shift and capture
 ``scan_en``          in   1               1 in scan shift
 ``scan_in``          in   16              one input per chain
-``scan_out``         out  16              one output per chain
+``scan_out``         out  16              one output per chain, valid only while shifting
 ===================  ===  =====  =======  ===================================================
 
 Plaintext stream

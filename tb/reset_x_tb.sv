@@ -87,6 +87,8 @@ task automatic expect_known(input string name, input logic [127:0] value, input 
 endtask
 
 // control outputs after reset
+// scan_out is left out: once the chains are stitched it shows the last flop of each chain, data that
+// has no reset and that the tester reads only while shifting
 always @(negedge clk) begin
     if (checking) begin
         samples = samples + 1;
@@ -98,7 +100,6 @@ always @(negedge clk) begin
         expect_known("apb_pready", apb_pready, 1);
         expect_known("apb_pslverr", apb_pslverr, 1);
         expect_known("irq", irq, 1);
-        expect_known("scan_out", scan_out, 16);
     end
 end
 
