@@ -40,21 +40,23 @@ R6     high      Both Gray pointers of the event FIFO are    Events cross one at
                  APB side reads 11 stale entries.            synchronized into the other domain, so a
                                                              crossing clears on both sides together.
                                                              A lost event is flagged.
-R7     medium    A flag bank's clock gate opens only on a    The synchronized reset is ORed into every   bench run ``reset_both`` on RTL; the
-                 write, so a synchronous reset never         clock gate enable, and the first gated      gate-level runs and the four-state reset
-                 reaches it and flow 5 stays valid.          edge is counted in the minimum reset        simulation come with the first full
-                                                             length.                                     layout pass
+R7     medium    A flag bank's clock gate opens only on a    The synchronized reset is ORed into every   bench run ``reset_both`` on RTL; on
+                 write, so a synchronous reset never         clock gate enable, and the first gated      ``route_3`` the sign-off gate-level runs
+                 reaches it and flow 5 stays valid.          edge is counted in the minimum reset        from three random starts and all ones on
+                                                             length.                                     the synthesized and final netlists, and
+                                                                                                         the four-state reset simulation on the
+                                                                                                         final netlist
 R8     medium    One SHA-256 round at about 650 ps; two      The fallback is a round over two stages     placed timing of the SHA round in the
                  rounds unrolled miss by about 550 ps more.  with two compressions interleaved. The      trial placement's run record;
                  The budget was also 780 ps, not 745.        budget is 745 ps.                           ``update_cycles`` in run ``workload``
-R9     medium    ``u_secret`` and ``u_ivseq`` faced each     ``u_ivseq`` moved to x 84 to 168 on the     layout picture of run ``place_6``;
-                 other at the west end, leaving 29.5 um of   south edge. Since the macros now stand      floorplan check in CI (at least 40 um of
-                 core for about 90% local utilization.       upright, ``u_secret`` and ``u_ivseq`` are   core in front of every macro's pins)
-                                                             back to back with 46 um of core west of
+R9     medium    ``u_secret`` and ``u_ivseq`` faced each     ``u_ivseq`` moved to x 84 to 168 on the     congestion report of ``route_3``: no gcell
+                 other at the west end, leaving 29.5 um of   south edge. Since the macros now stand      edge over its adjusted capacity west of x
+                 core for about 90% local utilization.       upright, ``u_secret`` and ``u_ivseq`` are   199 um; floorplan check in CI (at least 40
+                                                             back to back with 46 um of core west of     um of core in front of every macro's pins)
                                                              them and 74 um east.
 R10    medium    The fakerams' M4 supply stripes run         Turned macros got M6 straps, but the        unconnected-supply check of the CI
                  parallel to M5 once turned, so M5 straps    router could not enter their pins (run      placement flow; ``signoff`` grid and
-                 cannot connect to them.                     ``route_1``). The macros now stand          macros at the full layout pass
+                 cannot connect to them.                     ``route_1``). The macros now stand          macros pass on ``route_3``
                                                              unturned, so their stripes run east to
                                                              west and the M5 straps of a macro grid
                                                              cross them.

@@ -4,3 +4,7 @@ place_2,before cd1598c,place,0.0,0.0,21.5,0.100,,23989
 place_3,before cd1598c,place,0.0,0.0,18.3,0.100,,23715
 place_5,c6dff0c,place,0.0,0.0,21.3,0.100,,24029
 route_1,c6dff0c,route,33.2,0,8.8,0,4545,24502
+place_6,18c7ae7,place,-38.0,-38.0,19.8,0.100,,24098
+route_2,18c7ae7,route,39.8,0,10.0,0,0,24398
+place_7,a307109,place,0.0,0.0,18.7,0.100,,24155
+route_3,a307109,route,10.6,0,6.8,0,0,24452

@@ -1,0 +1,19 @@
+name,figure,value
+ktx,bench_flood_update_cycles,696
+ktx,bench_throughput_mbps,27940.8
+ktx,bench_update_cycles,698
+ktx,bench_workload_end_ns,44736.9
+ktx,bench_workload_start_ns,11899.4
+ktx,cell_area_um2,13248.2
+ktx,core_area_um2,42998.2
+ktx,die_area_um2,42998.2
+ktx,excepted_endpoints,50178
+ktx,exceptions,32
+ktx,hold_slack_ns,0.006813
+ktx,max_delays_ns,10.9143
+ktx,period_ns,0.914285
+ktx,power_mw,63.6856
+ktx,setup_slack_ns,0.01059
+ktx,synth_cells,83234
+ktx,timed_endpoints,88876
+ktx,wire_length_um,764349
