@@ -110,6 +110,12 @@ FF        20.9 ps       217.4 ps           10.4 ps        128.6 ps
 The ``clk`` skew limit is 5% of the period (45.7 ps). The latest ``clk``
 pin at every corner is a register of the key schedule's ``done_h``.
 
+``make signoff`` then ran from end to end on commit ``79ee449`` with 8
+threads in 57 minutes. Its stamps matched, so nothing was rebuilt. The
+command gave SIGNOFF PASS with the same 28 checks and wrote the same
+figures to ``runs/signoff.csv``, and every own check above passed in the
+same target.
+
 Not checked
 -----------
 
