@@ -149,7 +149,6 @@ include flow/leakage.mk
 # sign-off of the closed layout and the project's own checks on it, then the leakage ECO on its database with
 # its own sign-off and checks, then the hand-off views of the ECO's layout, which is the delivered one
 # every check runs, and any miss fails the target; the command writes its figures to runs/signoff.csv
-# make signoff SIGNOFF_FLAGS="--record --release" applies the release bars to both configurations
 SIGNOFF_FLAGS ?= --record
 FINAL_CHECKS = CHECK_DIR=build/checks/final CHECK_DEF=build/final/$(TOP).def CHECK_NETLIST=build/final/$(TOP).v
 signoff: build/final/$(TOP).gds
@@ -161,6 +160,16 @@ signoff: build/final/$(TOP).gds
 	$(MAKE) leakage-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# the release bars on both configurations, after make signoff has recorded their figures in runs/signoff.csv:
+# nothing may be open, and each run's figures must match that record; the command takes --release or --record,
+# not both, so these are runs of their own (make -j2 release runs them side by side)
+.PHONY: release release-closed release-leakage
+release: release-closed release-leakage
+release-closed:
+	signoff run signoff/$(TOP).toml --release --out build/signoff/release_closed -j $(THREADS)
+release-leakage:
+	signoff run signoff/$(TOP)_leakage.toml --release --out build/signoff/release_leakage -j $(THREADS)
 
 clean:
 	rm -rf build/stamps build/lib build/synth build/floorplan build/place build/cts build/route build/eco build/final \
