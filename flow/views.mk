@@ -1,4 +1,4 @@
-.PHONY: views
+.PHONY: views views-compare views-compare-bad
 .SECONDEXPANSION:
 
 # hand-off views of the delivered layout
@@ -70,3 +70,37 @@ $(VIEWS_WORK)/read_%.rpt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$$(lastword $$(subst
 	VIEWS=$(VIEWS) VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_REPORT=$@ \
 		$(TIMER) flow/views_read_timing.tcl > $(VIEWS_WORK)/read_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/read_$*.log; exit 1; }
 	grep -q "^PASS" $@
+
+# port slack of each timing view under a top against the flat netlist with its parasitics, one session a side
+# and corner, both with the model's constraints
+# a view may be optimistic by rounding alone, and pessimistic by no more than the setup uncertainty, which the
+# top reserves for the clock and not for the model
+VIEWS_OPTIMISM = 1
+VIEWS_PESSIMISM = 27
+COMPARE_REPORTS = $(foreach corner,$(CORNERS),$(VIEWS_WORK)/compare_$(corner).rpt)
+.SECONDARY: $(foreach side,flat model,$(foreach corner,$(CORNERS),$(VIEWS_WORK)/slack_$(side)_$(corner).txt))
+
+views-compare: $(COMPARE_REPORTS)
+	cat $^
+
+$(VIEWS_WORK)/slack_flat_%.txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.spef $(VIEWS_WORK)/model_%.sdc \
+		flow/views_port_slack.tcl flow/views_liberty.tcl
+	rm -f $@
+	VIEWS=$(VIEWS) VIEWS_CORNER=$* VIEWS_SIDE=flat VIEWS_TABLE=$@ $(TIMER) flow/views_port_slack.tcl \
+		> $(VIEWS_WORK)/slack_flat_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/slack_flat_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS_WORK)/slack_model_%.txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.lib $(VIEWS_WORK)/model_%.sdc flow/views_port_slack.tcl
+	rm -f $@
+	VIEWS=$(VIEWS) VIEWS_CORNER=$* VIEWS_SIDE=model VIEWS_TABLE=$@ $(TIMER) flow/views_port_slack.tcl \
+		> $(VIEWS_WORK)/slack_model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/slack_model_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS_WORK)/compare_%.rpt: $(VIEWS_WORK)/slack_flat_%.txt $(VIEWS_WORK)/slack_model_%.txt flow/views_compare.tcl
+	tclsh flow/views_compare.tcl $(word 1,$^) $(word 2,$^) $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $@ > /dev/null \
+		|| { grep FAIL $@ | head -20; exit 1; }
+
+# the fast view against the slow flat timing must fail
+views-compare-bad: $(VIEWS_WORK)/slack_flat_SS.txt $(VIEWS_WORK)/slack_model_FF.txt
+	! tclsh flow/views_compare.tcl $^ $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $(VIEWS_WORK)/compare_bad.rpt > /dev/null
+	grep -c "^FAIL .* ps in the view, [+-]" $(VIEWS_WORK)/compare_bad.rpt
