@@ -1148,8 +1148,8 @@ initial begin
   repeat (4) @(posedge pclk);
 
   setup_done = 1;
-  if (!(test_name inside {"workload", "update", "errors", "stalls", "apb", "flows", "reset_core", "reset_apb",
-                          "reset_both"})) begin
+  if (!(test_name inside {"workload", "update", "errors", "stalls", "apb", "flows", "flag_banks", "reset_core",
+                          "reset_apb", "reset_both"})) begin
     fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
@@ -1202,6 +1202,14 @@ initial begin
   wait (setup_done);
   if (test_name == "flows") begin
     test_flows();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (setup_done);
+  if (test_name == "flag_banks") begin
+    test_flag_banks();
     finish_run();
   end
 end

@@ -639,6 +639,113 @@ task automatic test_flows();
   check_error_registers();
 endtask
 
+// flag banks
+
+// Waits for the event queue interrupt, then reads the event and checks it.
+// Returns the pclk edge at which the event entered the queue, one edge
+// before the interrupt flop rose.
+task automatic take_raised_event(input int flow, input int kind, output longint queued_edge);
+  logic [31:0] value;
+  bit found;
+  longint limit;
+  limit = pclk_cycle + 500;
+  do @(negedge pclk); while (irq !== 1'b1 && pclk_cycle < limit);
+  queued_edge = pclk_cycle - 1;
+  if (irq !== 1'b1) begin
+    fail($sformatf("no event of kind %0d for %s within 500 pclk cycles", kind, flow_text(flow)));
+    return;
+  end
+  pop_event(found, value);
+  if (!found || value[8] != kind || value[7:0] != flow)
+    fail($sformatf("EVENT is %08x, expected kind %0d for %s", value, kind, flow_text(flow)));
+  repeat (4) @(posedge pclk);
+  if (irq !== 1'b0) fail("irq stayed high with the event queue empty");
+endtask
+
+// Flow 237 is slot 13 of flag bank 7 and flow 45 is slot 13 of bank 1. A
+// bank is clocked only for its own writes and event deliveries, so a write
+// enable that leaks between banks shows only when an event of one bank is
+// delivered in the cycle of a flag write to the same slot of another. Each
+// round installs flow 237 while flow 45 sends one record, whose first beat
+// is offered at a given clk edge before or after the pclk edge at which the
+// install event enters the APB queue. The first round finds that edge, and a
+// round whose event entered at another edge is repeated. The next record of
+// flow 237 must switch to the installed keys with sequence 0.
+localparam int BANK_VICTIM = 237;
+localparam int BANK_WRITER = 45;
+localparam int BANK_FIRST_OFFSET = -28;
+localparam int BANK_OFFSETS = 32;
+
+task automatic test_flag_banks();
+  input_record probe, previous, record;
+  longint start, queued_edge, unused;
+  real period, edge_time;
+  int lead, covered, repeated, offset;
+  bit accepted;
+  run_limit_cycles = 200000;
+  event_polling = 1;
+  bring_up(BANK_WRITER);
+  event_polling = 0;
+  repeat (40) @(posedge pclk);
+  apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h1);
+
+  // the clk period as simulated, which the time precision rounds
+  @(posedge clk);
+  edge_time = $realtime;
+  @(posedge clk);
+  period = $realtime - edge_time;
+
+  previous = null;
+  lead = 0;
+  covered = 0;
+  repeated = 0;
+  installed_secrets[BANK_VICTIM].push_back(random_secret());
+  write_secret(installed_secrets[BANK_VICTIM][$]);
+  while (covered < BANK_OFFSETS && repeated < 8) begin
+    offset = BANK_FIRST_OFFSET + covered;
+    @(negedge pclk);
+    start = pclk_cycle;
+    record = null;
+    fork
+      issue_command(OP_INSTALL, BANK_VICTIM, accepted);
+      if (lead > 0) begin
+        while (pclk_cycle < start + lead - 4) @(negedge pclk);
+        @(posedge pclk);
+        edge_time = $realtime + 3 * PCLK_PERIOD_NS;
+        do @(posedge clk); while ($realtime < edge_time + offset * period);
+        record = queue_record(BANK_WRITER, 16, 0, 8'd23);
+      end
+    join
+    if (!accepted) fail($sformatf("INSTALL of %s refused", flow_text(BANK_VICTIM)));
+    take_raised_event(BANK_VICTIM, 1, queued_edge);
+    if (trace && record != null)
+      $display("%0d: install event of %s queued at pclk edge %0d, record %0d of %s offered at offset %0d", clk_cycle,
+               flow_text(BANK_VICTIM), queued_edge, record.id, flow_text(BANK_WRITER), offset);
+    if (lead == 0) lead = int'(queued_edge - start);
+    else if (queued_edge - start == lead) covered++;
+    else begin
+      lead = int'(queued_edge - start);
+      repeated++;
+    end
+
+    probe = queue_record(BANK_VICTIM, 20, 0, 8'd23);
+    wait_idle(100);
+    if (probe.output_start == NEVER) fail($sformatf("record %0d after an install of %s was dropped", probe.id,
+                                                    flow_text(BANK_VICTIM)));
+    else if (previous != null) expect_switch(previous, probe, "record after an install");
+    previous = probe;
+    installed_secrets[BANK_VICTIM].push_back(random_secret());
+    write_secret(installed_secrets[BANK_VICTIM][$]);
+    take_raised_event(BANK_VICTIM, 0, unused);
+  end
+  void'(installed_secrets[BANK_VICTIM].pop_back());
+  $display("install events of %s against record starts of %s: %0d clk edges from %0d, %0d rounds repeated",
+           flow_text(BANK_VICTIM), flow_text(BANK_WRITER), covered, BANK_FIRST_OFFSET, repeated);
+  if (covered < BANK_OFFSETS) fail("the install event kept moving between pclk edges");
+  apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h0);
+  check_error_registers();
+endtask
+
 // core reset alone
 
 task automatic test_reset_core();
