@@ -67,6 +67,7 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=flows",
+      "+test=flag_banks",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both"
