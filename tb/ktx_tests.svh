@@ -662,17 +662,17 @@ task automatic take_raised_event(input int flow, input int kind, output longint 
   if (irq !== 1'b0) fail("irq stayed high with the event queue empty");
 endtask
 
-// Flow 237 is slot 13 of flag bank 7 and flow 45 is slot 13 of bank 1. A
+// Flow 225 is slot 1 of flag bank 7 and flow 33 is slot 1 of bank 1. A
 // bank is clocked only for its own writes and event deliveries, so a write
 // enable that leaks between banks shows only when an event of one bank is
 // delivered in the cycle of a flag write to the same slot of another. Each
-// round installs flow 237 while flow 45 sends one record, whose first beat
+// round installs flow 225 while flow 33 sends one record, whose first beat
 // is offered at a given clk edge before or after the pclk edge at which the
 // install event enters the APB queue. The first round finds that edge, and a
 // round whose event entered at another edge is repeated. The next record of
-// flow 237 must switch to the installed keys with sequence 0.
-localparam int BANK_VICTIM = 237;
-localparam int BANK_WRITER = 45;
+// flow 225 must switch to the installed keys with sequence 0.
+localparam int BANK_VICTIM = 225;
+localparam int BANK_WRITER = 33;
 localparam int BANK_FIRST_OFFSET = -28;
 localparam int BANK_OFFSETS = 32;
 
