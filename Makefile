@@ -92,9 +92,16 @@ ci-flow: place constrained constrained-bad early equivalence
 UNIT_BENCHES = aes_lane ghash keysched framer regs context
 UNIT_DIR = build/unit
 
-.PHONY: model model-check unit function checks-ci ci
+.PHONY: model model-check unit function proof checks-ci ci
 model:
 	model/murphi/run_models.sh build/model
+
+# the key schedule loads nothing while its clock gate is closed, from a start of zeros (outside CI)
+proof:
+	mkdir -p build/proof
+	sby -f -d build/proof/keysched_idle tests/formal/keysched_idle.sby > build/proof/keysched_idle.log 2>&1 \
+		|| { tail -20 build/proof/keysched_idle.log; exit 1; }
+	grep "DONE (PASS" build/proof/keysched_idle.log
 
 model-check:
 	python3 model/test_model.py
