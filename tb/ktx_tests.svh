@@ -642,15 +642,14 @@ endtask
 // flag banks
 
 // Waits for the event queue interrupt, then reads the event and checks it.
-// Returns the pclk edge at which the event entered the queue, one edge
-// before the interrupt flop rose.
-task automatic take_raised_event(input int flow, input int kind, output longint queued_edge);
+// Returns the pclk edge before the one at which irq rose.
+task automatic take_raised_event(input int flow, input int kind, output longint reference_edge);
   logic [31:0] value;
   bit found;
   longint limit;
   limit = pclk_cycle + 500;
   do @(negedge pclk); while (irq !== 1'b1 && pclk_cycle < limit);
-  queued_edge = pclk_cycle - 1;
+  reference_edge = pclk_cycle - 1;
   if (irq !== 1'b1) begin
     fail($sformatf("no event of kind %0d for %s within 500 pclk cycles", kind, flow_text(flow)));
     return;
@@ -667,9 +666,9 @@ endtask
 // enable that leaks between banks shows only when an event of one bank is
 // delivered in the cycle of a flag write to the same slot of another. Each
 // round installs flow 225 while flow 33 sends one record, whose first beat
-// is offered at a given clk edge before or after the pclk edge at which the
-// install event enters the APB queue. The first round finds that edge, and a
-// round whose event entered at another edge is repeated. The next record of
+// is offered at a given clk edge before or after the pclk edge that precedes
+// the rise of irq for the install event. The first round finds that edge, and
+// a round in which irq rose at another edge is repeated. The next record of
 // flow 225 must switch to the installed keys with sequence 0.
 localparam int BANK_VICTIM = 225;
 localparam int BANK_WRITER = 33;
@@ -678,7 +677,7 @@ localparam int BANK_OFFSETS = 32;
 
 task automatic test_flag_banks();
   input_record probe, previous, record;
-  longint start, queued_edge, unused;
+  longint start, reference_edge, unused;
   real period, edge_time;
   int lead, covered, repeated, offset;
   bit accepted;
@@ -709,6 +708,7 @@ task automatic test_flag_banks();
     fork
       issue_command(OP_INSTALL, BANK_VICTIM, accepted);
       if (lead > 0) begin
+        // three pclk edges ahead of the reference edge
         while (pclk_cycle < start + lead - 4) @(negedge pclk);
         @(posedge pclk);
         edge_time = $realtime + 3 * PCLK_PERIOD_NS;
@@ -717,14 +717,14 @@ task automatic test_flag_banks();
       end
     join
     if (!accepted) fail($sformatf("INSTALL of %s refused", flow_text(BANK_VICTIM)));
-    take_raised_event(BANK_VICTIM, 1, queued_edge);
+    take_raised_event(BANK_VICTIM, 1, reference_edge);
     if (trace && record != null)
-      $display("%0d: install event of %s queued at pclk edge %0d, record %0d of %s offered at offset %0d", clk_cycle,
-               flow_text(BANK_VICTIM), queued_edge, record.id, flow_text(BANK_WRITER), offset);
-    if (lead == 0) lead = int'(queued_edge - start);
-    else if (queued_edge - start == lead) covered++;
+      $display("%0d: install event of %s, reference pclk edge %0d, record %0d of %s offered at offset %0d", clk_cycle,
+               flow_text(BANK_VICTIM), reference_edge, record.id, flow_text(BANK_WRITER), offset);
+    if (lead == 0) lead = int'(reference_edge - start);
+    else if (reference_edge - start == lead) covered++;
     else begin
-      lead = int'(queued_edge - start);
+      lead = int'(reference_edge - start);
       repeated++;
     end
 
@@ -741,7 +741,7 @@ task automatic test_flag_banks();
   void'(installed_secrets[BANK_VICTIM].pop_back());
   $display("install events of %s against record starts of %s: %0d clk edges from %0d, %0d rounds repeated",
            flow_text(BANK_VICTIM), flow_text(BANK_WRITER), covered, BANK_FIRST_OFFSET, repeated);
-  if (covered < BANK_OFFSETS) fail("the install event kept moving between pclk edges");
+  if (covered < BANK_OFFSETS) fail("irq for the install event kept rising at other pclk edges");
   apb_write_ok(ADDRESS_IRQ_ENABLE, 32'h0);
   check_error_registers();
 endtask
