@@ -77,6 +77,11 @@ $(VIEWS_WORK)/read_%.rpt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$$(lastword $$(subst
 # top reserves for the clock and not for the model
 VIEWS_OPTIMISM = 1
 VIEWS_PESSIMISM = 27
+
+# the resets are bounded by a delay that ignores clock latency, while a view's arc to a register counts from the
+# clock pin, so under that bound the view gains the insertion delay of the clock; their bounds are reported only
+VIEWS_UNCOMPARED = rst_n presetn
+
 COMPARE_REPORTS = $(foreach corner,$(CORNERS),$(VIEWS_WORK)/compare_$(corner).rpt)
 .SECONDARY: $(foreach side,flat model,$(foreach corner,$(CORNERS),$(VIEWS_WORK)/slack_$(side)_$(corner).txt))
 
@@ -97,10 +102,12 @@ $(VIEWS_WORK)/slack_model_%.txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.lib $(VIEWS
 	test -s $@
 
 $(VIEWS_WORK)/compare_%.rpt: $(VIEWS_WORK)/slack_flat_%.txt $(VIEWS_WORK)/slack_model_%.txt flow/views_compare.tcl
-	tclsh flow/views_compare.tcl $(word 1,$^) $(word 2,$^) $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $@ > /dev/null \
+	tclsh flow/views_compare.tcl $(word 1,$^) $(word 2,$^) $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $@ \
+		"$(VIEWS_UNCOMPARED)" > /dev/null \
 		|| { grep FAIL $@ | head -20; exit 1; }
 
 # the fast view against the slow flat timing must fail
 views-compare-bad: $(VIEWS_WORK)/slack_flat_SS.txt $(VIEWS_WORK)/slack_model_FF.txt
-	! tclsh flow/views_compare.tcl $^ $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $(VIEWS_WORK)/compare_bad.rpt > /dev/null
+	! tclsh flow/views_compare.tcl $^ $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) $(VIEWS_WORK)/compare_bad.rpt \
+		"$(VIEWS_UNCOMPARED)" > /dev/null
 	grep -c "^FAIL .* ps in the view, [+-]" $(VIEWS_WORK)/compare_bad.rpt

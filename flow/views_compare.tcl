@@ -1,4 +1,4 @@
-lassign $argv flat model optimism pessimism report
+lassign $argv flat model optimism pessimism report uncompared
 
 proc read_table {name} {
     set file [open $name]
@@ -52,6 +52,10 @@ dict for {port row} $flat_rows {
     set group [group_of $port]
     foreach delay {max min} flat_slack [list $flat_max $flat_min] model_slack [list $model_max $model_min] {
         if {$flat_slack eq "none" && $model_slack eq "none"} continue
+        if {$delay eq "max" && $port in $uncompared} {
+            lappend lines [format "not compared %s max: %s ps flat, %s ps in the view" $port $flat_slack $model_slack]
+            continue
+        }
         if {$flat_slack eq "none" || $model_slack eq "none"} {
             lappend lines "FAIL $port $delay: $flat_slack ps flat, $model_slack ps in the view"
             set failed 1
