@@ -4,7 +4,7 @@ KTX integration
 KTX is placed between the transmit scheduler on its north edge and TCP
 segmentation on its south edge, as one of eight copies on the NIC. This
 page gives the outline, pin order, clocks and power as the delivered
-layout of run ``release_1`` (commit ``a15cb9a``) has them: the leakage
+layout of run ``release_2`` (commit ``01ec68d``) has them: the leakage
 recovery ECO on the closed layout. The outline and the macro placement
 are fixed at RTL freeze. The pin order changed once after it, for the
 reason given below, and changes only together with both neighbours.
@@ -129,7 +129,7 @@ view                     content and check
 The port budgets count from the arrival of each clock at the register
 nearest the mean arrival of its registers. The constraints give it as
 numbers, late for ``-max`` and early for ``-min``, with the 5% clock
-derate included. On the delivered layout of run ``release_1`` these are:
+derate included. On the delivered layout of run ``release_2`` these are:
 
 =====  =================  =================  =================
 clock  SS (ps)            TT (ps)            FF (ps)
@@ -146,9 +146,43 @@ against these arrivals. The arrivals are computed on the sign-off run's
 parasitics. On ``route_3`` the layout tool's own extraction, with about 8%
 more wire capacitance than sign-off's, moved the stream ports by 3 to 4 ps
 (``runs/views_1.rst``), so the views now take sign-off's. Read back on
-``release_1`` the views give the sign-off run's worst setup at SS (+5.2
+``release_2`` the views give the sign-off run's worst setup at SS (+5.2
 ps) and hold at SS (+31.8 ps) exactly, and setup at TT and hold at FF
-within 0.6 ps (``runs/release_1.rst``).
+within 0.6 ps.
+
+The arrivals were measured with the specification's driving cell
+(``BUFx2_ASAP7_75t_R``) on every input, the clock ports included. A
+stronger clock driver at the top brings the clock to the registers
+earlier (by 13.7 ps at SS for an ideal edge at the register behind
+``m_axis_tready``'s worst path), which shortens the input budgets by
+about that much, less the data's own gain, and lengthens the output
+budgets.
+
+Timing views at a top
+---------------------
+
+``make views-compare`` times each corner's view under a top that wires
+every pin to a port of the same name and compares each port's worst
+setup and hold slack with flat timing of the netlist and SPEF, both with
+the model's constraints (the func constraints without the driving cell).
+A view may read at most 1 ps more slack than the flat netlist and at most
+27 ps less. On the delivered layout of ``release_2`` the 836 port slacks
+of every corner are within those bounds. The view is pessimistic by up
+to 4.4 ps on the stream ports and up to 16.9 ps on the APB hold checks
+at SS (11.9 at TT, 8.7 at FF), and optimistic by no more than 0.2 ps
+(``runs/release_2.rst``).
+
+A top that uses the views should note two things. The clock-to-output
+arcs carry no derate, so the top applies the block's 5% OCV derate to
+them, as the comparison does. The release bounds of ``rst_n`` and
+``presetn`` ignore clock latency inside the block, while a view's arc to
+a register counts from the clock pin, so a top that bounds the resets in
+the same way reads their paths to registers about a clock latency too
+optimistic (242.5 ps in the view against 26.5 ps flat for ``rst_n`` at
+SS). The resets' bounds are therefore taken from the block's own timing,
+in which every path from ``rst_n`` meets its 914 ps bound (the worst
+register path with 26.5 ps to spare at SS under the model's
+constraints), and ``make views-compare`` reports them without comparing.
 
 Power
 -----
@@ -157,11 +191,11 @@ In the testbench's sustained workload the delivered layout draws 63.2 mW
 at TT, of which 0.80 mW is leakage (0.77 mW of it in the macros), and
 the static IR drop from the bump points is 1.27% (8.9 mV), the larger
 of the two rails. These figures come from the sign-off run of
-``release_1``, and the macros' share rests on their typical-only views
+``release_2``, and the macros' share rests on their typical-only views
 and the specification's power for each macro, so it is an estimate.
 
 Every path through the six macros rests on their typical-only views,
 derated by 10% at every corner, so the models' arcs through the macros
-are estimates. The models were not compared with flat timing at a top,
-the models of the test modes were not written, and the abstract's
-antenna data is absent, as the layout tool writes none.
+are estimates. The models of the test modes were not written. The
+abstract carries no antenna data, because the kit's LEF files have none
+and its sign-off has no antenna rules.

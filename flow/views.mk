@@ -79,7 +79,7 @@ VIEWS_OPTIMISM = 1
 VIEWS_PESSIMISM = 27
 
 # the resets are bounded by a delay that ignores clock latency, while a view's arc to a register counts from the
-# clock pin, so under that bound the view gains the insertion delay of the clock; their bounds are reported only
+# clock pin, so under that bound the view's paths to registers gain the clock's latency; they are reported only
 VIEWS_UNCOMPARED = rst_n presetn
 
 COMPARE_REPORTS = $(foreach corner,$(CORNERS),$(VIEWS_WORK)/compare_$(corner).rpt)

@@ -14,3 +14,5 @@ route_5,da1f50e,route,86.0,0,10.3,0,0,24351
 route_6,9986947,route,32.4,0,10.7,0,0,24416
 route_7,a15cb9a,route,42.1,0,10.3,0,0,24369
 leakage_2,a15cb9a,leakage,5.2,0,11.8,0,0,24369
+route_8,01ec68d,route,42.1,0,10.3,0,0,24369
+leakage_3,01ec68d,leakage,5.2,0,11.8,0,0,24369
