@@ -114,6 +114,14 @@ netlists of each configuration::
     ktx:          PASS  gatesim      22 of 22 items passed, 765 s
     ktx_leakage:  PASS  gatesim      22 of 22 items passed, 835 s
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``d51f875``, with an empty HOME
+and nothing else running on the machine, passed in 9 minutes 26 seconds
+with its two legs side by side at 7 threads each. The commits after it
+change only documents and a comment.
+
 Hand-off views
 --------------
 
