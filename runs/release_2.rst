@@ -92,8 +92,9 @@ comparing its 20 figures with ``runs/signoff.csv``::
 
 The delivered layout's run was killed by the kernel for lack of memory
 at 484 s, while timing sessions of the view comparison below shared the
-machine. ``make release-leakage THREADS=8`` then ran it alone on the same
-build, from 15:30 to 16:06, and it passed::
+machine. ``make release-leakage THREADS=8`` then ran it again on the
+same build, from 15:30 to 16:06, beside the 4-thread gate-level runs
+below, and it passed::
 
     PASS  frozen       27 of 27 items passed, 505 s
     PASS  record       20 of 20 items passed, 0 s
