@@ -96,12 +96,22 @@ UNIT_DIR = build/unit
 model:
 	model/murphi/run_models.sh build/model
 
-# the key schedule loads nothing while its clock gate is closed, from a start of zeros (outside CI)
+# the key schedule loads nothing while its clock gate is closed, from a start of zeros; the status
+# mirror crossing is the same at its ports without the acknowledge's reset, its covers are reached,
+# and a core reset that spans one pclk edge breaks that equality (outside CI)
 proof:
 	mkdir -p build/proof
 	sby -f -d build/proof/keysched_idle tests/formal/keysched_idle.sby > build/proof/keysched_idle.log 2>&1 \
 		|| { tail -20 build/proof/keysched_idle.log; exit 1; }
 	grep "DONE (PASS" build/proof/keysched_idle.log
+	sby -f -d build/proof/handshake_reset tests/formal/handshake_reset.sby prove > build/proof/handshake_reset.log 2>&1 \
+		|| { tail -20 build/proof/handshake_reset.log; exit 1; }
+	grep "DONE (PASS" build/proof/handshake_reset.log
+	sby -f -d build/proof/handshake_reset_reach tests/formal/handshake_reset.sby reach > build/proof/handshake_reset_reach.log 2>&1 \
+		|| { tail -20 build/proof/handshake_reset_reach.log; exit 1; }
+	grep "DONE (PASS" build/proof/handshake_reset_reach.log
+	! sby -f -d build/proof/handshake_reset_short tests/formal/handshake_reset.sby short > build/proof/handshake_reset_short.log 2>&1
+	grep "DONE (FAIL" build/proof/handshake_reset_short.log
 
 model-check:
 	python3 model/test_model.py
