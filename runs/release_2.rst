@@ -121,7 +121,7 @@ CI
 ``.ci/run`` on a clean clone of commit ``d51f875``, with an empty HOME
 and nothing else running on the machine, passed in 9 minutes 26 seconds
 with its two legs side by side at 7 threads each. The commits after it
-change only documents and a comment.
+change documents, a comment and ``make proof``, none of which CI runs.
 
 Hand-off views
 --------------
