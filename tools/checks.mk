@@ -1,5 +1,5 @@
-CHECK_DIR ?= build/checks
-CHECK_NETLIST ?= build/place/ktx.v
+CHECK_DIR ?= $(B)/checks
+CHECK_NETLIST ?= $(B)/place/ktx.v
 SIM_THREADS ?= 3
 SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \

@@ -1,6 +1,10 @@
 set top [expr {[info exists env(SYNTH_TOP)] ? $env(SYNTH_TOP) : "ktx"}]
-set out [expr {[info exists env(SYNTH_OUT)] ? $env(SYNTH_OUT) : "build/synth"}]
-set libs build/lib
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+set out [expr {[info exists env(SYNTH_OUT)] ? $env(SYNTH_OUT) : "$build/synth"}]
+set libs $build/lib
+set sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/func.sdc"}]
+# macros of the grade, such as KTX_GRADE_1250, which set the top's parameters
+set defines [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : ""}]
 set platform $env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 file mkdir $out
@@ -39,6 +43,9 @@ foreach line [split [read $list] "\n"] {
     lappend sources $line
 }
 close $list
+foreach define $defines {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$sources
 
 # a second run keeps the units apart, only to count their cells
@@ -53,7 +60,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # instantiated clock gates stay as written
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]

@@ -1,16 +1,16 @@
 THREADS ?= 8
 
-# synthesis: rtl to build/synth/ktx.v, with stages for the equivalence checker
+# synthesis: rtl to $(B)/synth/ktx.v, with stages for the equivalence checker
 define synthesize
-	mkdir -p build/synth
-	SYNTH_THREADS=$(THREADS) gatesyn --run-record build/synth/run.json tools/synth.tcl > build/synth/synth.log 2>&1 \
-		|| { tail -30 build/synth/synth.log; exit 1; }
-	grep -h "FLOW-040" build/synth/synth.log
-	SYNTH_UNITS=1 SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl > build/synth/units.log 2>&1 \
-		|| { tail -30 build/synth/units.log; exit 1; }
+	mkdir -p $(B)/synth
+	SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_THREADS=$(THREADS) gatesyn --run-record $(B)/synth/run.json tools/synth.tcl > $(B)/synth/synth.log 2>&1 \
+		|| { tail -30 $(B)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040" $(B)/synth/synth.log
+	SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_UNITS=1 SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl > $(B)/synth/units.log 2>&1 \
+		|| { tail -30 $(B)/synth/units.log; exit 1; }
 endef
 
-# one layout stage, flow/STAGE.tcl, logged under build/STAGE
+# one layout stage, flow/STAGE.tcl, logged under $(B)/STAGE
 # every dropped or unmatched constraint stops the run
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS) --no-guess
 
@@ -19,10 +19,10 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS) --no-guess
 # (STA-1556), and the router names the kit's metal density rules, which no fill step serves (DRT-9890)
 BACKEND_ALLOW = STA-9719,STA-1122,STA-1556,DRT-9890
 define layout
-	mkdir -p build/$(1)
+	mkdir -p $(B)/$(1)
 	STAGE=$(1) $(LAYOUT) $(if $(filter cts route eco finish leakage,$(1)),--allow $(BACKEND_ALLOW)) \
-		--run-record build/$(1)/run.json -log build/$(1)/$(1).log tools/hooks/stage.tcl > /dev/null \
-		|| { tail -40 build/$(1)/$(1).log; exit 1; }
+		--run-record $(B)/$(1)/run.json -log $(B)/$(1)/$(1).log tools/hooks/stage.tcl > /dev/null \
+		|| { tail -40 $(B)/$(1)/$(1).log; exit 1; }
 endef
 
 # measurements on the final layout, one corner and mode a session
@@ -33,26 +33,26 @@ MEASURE = laypnr -exit -no_splash -threads $(THREADS)
 # constraint check of the placed design in one mode, whose findings flow/check.tcl lists
 # an optional constraint file and name stand in for the mode's own, for the check's bad case
 define check_mode
-	STAGE=check MODE=$(1) $(if $(2),CHECK_SDC=$(2) CHECK_LIST=build/place/unconstrained_$(3).txt) \
+	STAGE=check MODE=$(1) $(if $(2),CHECK_SDC=$(2) CHECK_LIST=$(B)/place/unconstrained_$(3).txt) \
 		$(LAYOUT) --allow STA-9760,STA-9761,STA-9762,STA-9763,STA-9764,STA-9765,STA-9766 \
-		--run-record build/place/check_$(or $(3),$(1)).json -log build/place/check_$(or $(3),$(1)).log tools/hooks/stage.tcl \
-		> /dev/null || { tail -40 build/place/check_$(or $(3),$(1)).log; exit 1; }
+		--run-record $(B)/place/check_$(or $(3),$(1)).json -log $(B)/place/check_$(or $(3),$(1)).log tools/hooks/stage.tcl \
+		> /dev/null || { tail -40 $(B)/place/check_$(or $(3),$(1)).log; exit 1; }
 endef
 
 
 # equivalence of the placed netlist with the rtl, in functional mode
 # the chains' ends are cut off a copy of the netlist and scan_out tied low as in the rtl, with scan_en held low
 # the checker refuses paths through a link, so it runs in the real build folder with its inputs one folder below
-EQUIVALENCE = $(realpath build)/equivalence
+EQUIVALENCE = $(realpath $(B))/equivalence
 define equivalence
 	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
-	gatesyn ref --top $(TOP) $(foreach lib,$(wildcard build/lib/*.lib),--lib $(lib)) -o $(EQUIVALENCE)/in/ref.v \
+	gatesyn ref --top $(TOP) $(foreach define,$(RTL_DEFINES),-D $(define)) $(foreach lib,$(wildcard $(B)/lib/*.lib),--lib $(lib)) -o $(EQUIVALENCE)/in/ref.v \
 		--findings $(EQUIVALENCE)/in/findings.txt $(RTL) > $(EQUIVALENCE)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE)/ref.log; exit 1; }
 	sed -e 's/(scan_out\[/(scan_chain_end[/' \
 		-e "/^ *output \[15:0\] scan_out;/a\\ wire [15:0] scan_chain_end;\n assign scan_out = 16'b0;" \
 		$(1) > $(EQUIVALENCE)/in/net.v
-	cp -r build/synth/stages $(EQUIVALENCE)/in/stages
-	sed "s|@LIBERTY@|$(foreach lib,$(wildcard $(realpath build)/lib/*.lib),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE)/job.yaml
+	cp -r $(B)/synth/stages $(EQUIVALENCE)/in/stages
+	sed "s|@LIBERTY@|$(foreach lib,$(wildcard $(realpath $(B))/lib/*.lib),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE)/job.yaml
 	cd $(EQUIVALENCE) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h "Verdict" $(EQUIVALENCE)/run.log
 endef
