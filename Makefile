@@ -3,6 +3,26 @@ include tools/checks.mk
 include scripts/checks.mk
 
 TOP = ktx
+
+# the grade: the product grade at 1.09375 GHz by default, or GRADE=1250 for the speed grade at 1.25 GHz,
+# each with its own build folder, functional constraints, configurations and design file
+GRADE ?=
+ifeq ($(GRADE),1250)
+B = build/1250
+CONFIG = ktx_1250
+FUNC_SDC = constraints/func_1250.sdc
+RTL_DEFINES = KTX_GRADE_1250
+else ifeq ($(GRADE),)
+B = build
+CONFIG = ktx
+FUNC_SDC = constraints/func.sdc
+RTL_DEFINES =
+else
+$(error GRADE is empty for the product grade or 1250, not $(GRADE))
+endif
+export BUILD = $(B)
+export FUNC_SDC
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -20,104 +40,104 @@ all: place
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and never on a new date
 define stamp
-	@mkdir -p build/stamps
+	@mkdir -p $(B)/stamps
 	@{ sha256sum $(1); echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-build/stamps/lib: FORCE
+$(B)/stamps/lib: FORCE
 	$(call stamp,$(LIBERTY))
 
-build/stamps/synth: build/lib/done FORCE
-	$(call stamp,$(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk build/lib/done)
+$(B)/stamps/synth: $(B)/lib/done FORCE
+	$(call stamp,$(RTL) rtl/files.f $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(B)/lib/done)
 
-build/stamps/floorplan: build/synth/$(TOP).v FORCE
-	$(call stamp,build/synth/$(TOP).v constraints/func.sdc $(LAYOUT_SCRIPTS) flow/floorplan.tcl tools/tools.mk)
+$(B)/stamps/floorplan: $(B)/synth/$(TOP).v FORCE
+	$(call stamp,$(B)/synth/$(TOP).v $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl tools/tools.mk)
 
-build/stamps/place: build/floorplan/$(TOP).def FORCE
-	$(call stamp,build/floorplan/$(TOP).def constraints/func.sdc $(LAYOUT_SCRIPTS) flow/place.tcl tools/tools.mk)
+$(B)/stamps/place: $(B)/floorplan/$(TOP).def FORCE
+	$(call stamp,$(B)/floorplan/$(TOP).def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl tools/tools.mk)
 
 # run-time copies of the slow liberty, unpacked
-build/lib/done: build/stamps/lib
-	mkdir -p build/lib
+$(B)/lib/done: $(B)/stamps/lib
+	mkdir -p $(B)/lib
 	for file in $(LIBERTY); do \
-		case $$file in *.gz) gzip -dc $$file > build/lib/$$(basename $$file .gz) ;; *) cp $$file build/lib/ ;; esac; \
+		case $$file in *.gz) gzip -dc $$file > $(B)/lib/$$(basename $$file .gz) ;; *) cp $$file $(B)/lib/ ;; esac; \
 	done
-	sha256sum build/lib/*.lib > $@
+	sha256sum $(B)/lib/*.lib > $@
 
 # stages
-synth: build/synth/$(TOP).v
-build/synth/$(TOP).v: build/stamps/synth
+synth: $(B)/synth/$(TOP).v
+$(B)/synth/$(TOP).v: $(B)/stamps/synth
 	$(synthesize)
 
-floorplan: build/floorplan/$(TOP).def
-build/floorplan/$(TOP).def: build/stamps/floorplan
+floorplan: $(B)/floorplan/$(TOP).def
+$(B)/floorplan/$(TOP).def: $(B)/stamps/floorplan
 	$(call layout,floorplan)
 
-place: build/place/$(TOP).def
-build/place/$(TOP).def: build/stamps/place
+place: $(B)/place/$(TOP).def
+$(B)/place/$(TOP).def: $(B)/stamps/place
 	$(call layout,place)
 
 # untimed ports and pins in each mode, each of which must be on that mode's written list
-UNTIMED = $(foreach mode,func shift capture,$(mode)=build/place/unconstrained_$(mode).txt)
-constrained: build/place/$(TOP).def
+UNTIMED = $(foreach mode,func shift capture,$(mode)=$(B)/place/unconstrained_$(mode).txt)
+constrained: $(B)/place/$(TOP).def
 	$(call check_mode,func)
 	$(call check_mode,shift)
 	$(call check_mode,capture)
 	python3 scripts/untimed.py constraints/untimed.tsv $(UNTIMED)
 
 # a false path by mistake on one functional register
-constrained-bad: build/place/$(TOP).def
+constrained-bad: $(B)/place/$(TOP).def
 	$(call check_mode,func,tests/cases/func_false_path.sdc,func_bad)
-	! python3 scripts/untimed.py constraints/untimed.tsv func=build/place/unconstrained_func_bad.txt \
-		> build/place/untimed_bad.log 2>&1
-	grep 'FAIL func: u_framer.u_out.m_axis_tdata.5.$$_DFFE_PP_/D is untimed and not on the list' build/place/untimed_bad.log
+	! python3 scripts/untimed.py constraints/untimed.tsv func=$(B)/place/unconstrained_func_bad.txt \
+		> $(B)/place/untimed_bad.log 2>&1
+	grep 'FAIL func: u_framer.u_out.m_axis_tdata.5.$$_DFFE_PP_/D is untimed and not on the list' $(B)/place/untimed_bad.log
 
 # constraints and taps on the placed design
-early: build/place/$(TOP).def
-	signoff run signoff/$(TOP).toml --early build/place/$(TOP).def --out build/signoff/early -j $(THREADS)
+early: $(B)/place/$(TOP).def
+	signoff run signoff/$(CONFIG).toml --early $(B)/place/$(TOP).def --out $(B)/signoff/early -j $(THREADS)
 
 # layout picture
-picture: build/place/$(TOP).png
-build/place/$(TOP).png: build/place/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=build/place/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/place/picture.log 2>&1
+picture: $(B)/place/$(TOP).png
+$(B)/place/$(TOP).png: $(B)/place/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$(B)/place/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(B)/place/picture.log 2>&1
 
 # placed netlist against the rtl
-equivalence: build/place/$(TOP).def
-	$(call equivalence,build/place/$(TOP).v)
+equivalence: $(B)/place/$(TOP).def
+	$(call equivalence,$(B)/place/$(TOP).v)
 
 ci-flow: place constrained constrained-bad early equivalence
 
 # verification
 UNIT_BENCHES = aes_lane ghash keysched framer regs context
-UNIT_DIR = build/unit
+UNIT_DIR = $(B)/unit
 
 .PHONY: model model-check unit function proof checks-ci ci
 model:
-	model/murphi/run_models.sh build/model
+	model/murphi/run_models.sh $(B)/model
 
 # the key schedule loads nothing while its clock gate is closed, from a start of zeros; the status
 # mirror crossing is the same at its ports without the acknowledge's reset, its covers are reached,
 # and a core reset that spans one pclk edge breaks that equality (outside CI)
 proof:
-	mkdir -p build/proof
-	sby -f -d build/proof/keysched_idle tests/formal/keysched_idle.sby > build/proof/keysched_idle.log 2>&1 \
-		|| { tail -20 build/proof/keysched_idle.log; exit 1; }
-	grep "DONE (PASS" build/proof/keysched_idle.log
-	sby -f -d build/proof/handshake_reset tests/formal/handshake_reset.sby prove > build/proof/handshake_reset.log 2>&1 \
-		|| { tail -20 build/proof/handshake_reset.log; exit 1; }
-	grep "DONE (PASS" build/proof/handshake_reset.log
-	sby -f -d build/proof/handshake_reset_reach tests/formal/handshake_reset.sby reach > build/proof/handshake_reset_reach.log 2>&1 \
-		|| { tail -20 build/proof/handshake_reset_reach.log; exit 1; }
-	grep "DONE (PASS" build/proof/handshake_reset_reach.log
-	! sby -f -d build/proof/handshake_reset_short tests/formal/handshake_reset.sby short > build/proof/handshake_reset_short.log 2>&1
-	grep "DONE (FAIL" build/proof/handshake_reset_short.log
+	mkdir -p $(B)/proof
+	sby -f -d $(B)/proof/keysched_idle tests/formal/keysched_idle.sby > $(B)/proof/keysched_idle.log 2>&1 \
+		|| { tail -20 $(B)/proof/keysched_idle.log; exit 1; }
+	grep "DONE (PASS" $(B)/proof/keysched_idle.log
+	sby -f -d $(B)/proof/handshake_reset tests/formal/handshake_reset.sby prove > $(B)/proof/handshake_reset.log 2>&1 \
+		|| { tail -20 $(B)/proof/handshake_reset.log; exit 1; }
+	grep "DONE (PASS" $(B)/proof/handshake_reset.log
+	sby -f -d $(B)/proof/handshake_reset_reach tests/formal/handshake_reset.sby reach > $(B)/proof/handshake_reset_reach.log 2>&1 \
+		|| { tail -20 $(B)/proof/handshake_reset_reach.log; exit 1; }
+	grep "DONE (PASS" $(B)/proof/handshake_reset_reach.log
+	! sby -f -d $(B)/proof/handshake_reset_short tests/formal/handshake_reset.sby short > $(B)/proof/handshake_reset_short.log 2>&1
+	grep "DONE (FAIL" $(B)/proof/handshake_reset_short.log
 
 model-check:
 	python3 model/test_model.py
-	mkdir -p build/model
-	python3 model/gen_cases.py -o build/model/model_vectors.hex
-	cmp build/model/model_vectors.hex tests/cases/model_vectors.hex
+	mkdir -p $(B)/model
+	python3 model/gen_cases.py -o $(B)/model/model_vectors.hex
+	cmp $(B)/model/model_vectors.hex tests/cases/model_vectors.hex
 
 UNIT_aes_lane = rtl/ktx_aes_sbox.v rtl/ktx_aes_lane.v
 UNIT_ghash = rtl/ktx_ghash.v
@@ -140,7 +160,7 @@ $(UNIT_DIR)/%.pass: tests/unit/%_tb.sv $(RTL) FORCE
 	touch $@
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage --out $(B)/signoff/function -j $(THREADS)
 
 checks-ci: place
 	$(MAKE) check-floorplan check-vt-mix check-chains check-reset-x check-scan
@@ -167,10 +187,10 @@ include flow/leakage.mk
 # its own sign-off and checks, then the hand-off views of the ECO's layout, which is the delivered one
 # every check runs, and any miss fails the target; the command writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
-FINAL_CHECKS = CHECK_DIR=build/checks/final CHECK_DEF=build/final/$(TOP).def CHECK_NETLIST=build/final/$(TOP).v
-signoff: build/final/$(TOP).gds
+FINAL_CHECKS = CHECK_DIR=$(B)/checks/final CHECK_DEF=$(B)/final/$(TOP).def CHECK_NETLIST=$(B)/final/$(TOP).v
+signoff: $(B)/final/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/full -j $(THREADS) || status=1; \
 	for check in check-floorplan check-vt-mix check-chains check-reset-x-netlist check-scan clocks worst-paths; do \
 		$(MAKE) $(FINAL_CHECKS) $$check || status=1; \
 	done; \
@@ -184,13 +204,13 @@ signoff: build/final/$(TOP).gds
 .PHONY: release release-closed release-leakage
 release: release-closed release-leakage
 release-closed:
-	signoff run signoff/$(TOP).toml --release --out build/signoff/release_closed -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --release --out $(B)/signoff/release_closed -j $(THREADS)
 release-leakage:
-	signoff run signoff/$(TOP)_leakage.toml --release --out build/signoff/release_leakage -j $(THREADS)
+	signoff run signoff/$(CONFIG)_leakage.toml --release --out $(B)/signoff/release_leakage -j $(THREADS)
 
 clean:
-	rm -rf build/stamps build/lib build/synth build/floorplan build/place build/cts build/route build/eco build/final \
-		build/leakage build/views build/signoff build/checks
+	rm -rf $(B)/stamps $(B)/lib $(B)/synth $(B)/floorplan $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final \
+		$(B)/leakage $(B)/views $(B)/signoff $(B)/checks
 
 FORCE:
 

@@ -7,63 +7,63 @@ MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x25
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # stamps
-build/stamps/cts: build/place/$(TOP).def FORCE
-	$(call stamp,build/place/$(TOP).def constraints/func.sdc flow/setup.tcl flow/cts.tcl tools/tools.mk)
+$(B)/stamps/cts: $(B)/place/$(TOP).def FORCE
+	$(call stamp,$(B)/place/$(TOP).def $(FUNC_SDC) flow/setup.tcl flow/cts.tcl tools/tools.mk)
 
-build/stamps/route: build/cts/$(TOP).def FORCE
-	$(call stamp,build/cts/$(TOP).def constraints/func.sdc flow/setup.tcl flow/route.tcl tools/tools.mk)
+$(B)/stamps/route: $(B)/cts/$(TOP).def FORCE
+	$(call stamp,$(B)/cts/$(TOP).def $(FUNC_SDC) flow/setup.tcl flow/route.tcl tools/tools.mk)
 
-build/stamps/eco: build/route/$(TOP).def FORCE
-	$(call stamp,build/route/$(TOP).def constraints/func.sdc flow/setup.tcl flow/eco.tcl tools/tools.mk)
+$(B)/stamps/eco: $(B)/route/$(TOP).def FORCE
+	$(call stamp,$(B)/route/$(TOP).def $(FUNC_SDC) flow/setup.tcl flow/eco.tcl tools/tools.mk)
 
-build/stamps/finish: build/eco/$(TOP).def FORCE
-	$(call stamp,build/eco/$(TOP).def flow/setup.tcl flow/finish.tcl tools/tools.mk)
+$(B)/stamps/finish: $(B)/eco/$(TOP).def FORCE
+	$(call stamp,$(B)/eco/$(TOP).def flow/setup.tcl flow/finish.tcl tools/tools.mk)
 
 # stages
-cts: build/cts/$(TOP).def
-build/cts/$(TOP).def: build/stamps/cts
+cts: $(B)/cts/$(TOP).def
+$(B)/cts/$(TOP).def: $(B)/stamps/cts
 	$(call layout,cts)
 
-route: build/route/$(TOP).def
-build/route/$(TOP).def: build/stamps/route
+route: $(B)/route/$(TOP).def
+$(B)/route/$(TOP).def: $(B)/stamps/route
 	$(call layout,route)
 
-eco: build/eco/$(TOP).def
-build/eco/$(TOP).def: build/stamps/eco
+eco: $(B)/eco/$(TOP).def
+$(B)/eco/$(TOP).def: $(B)/stamps/eco
 	$(call layout,eco)
 
-finish: build/final/$(TOP).def
-build/final/$(TOP).def build/final/$(TOP).spef &: build/stamps/finish
+finish: $(B)/final/$(TOP).def
+$(B)/final/$(TOP).def $(B)/final/$(TOP).spef &: $(B)/stamps/finish
 	$(call layout,finish)
 
-# gds merge of the layout in build/$(1)
+# gds merge of the layout in $(B)/$(1)
 # the kit ships no layout for the fakeram macros, so their cells stay empty in the merged file
 # the technology file names its LEFs relative to the DEF's real folder, since build may be a link
 define merge_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-		--output build/$(1)/klayout.lyt --reference-dir $$(realpath build/$(1)) \
+		--output $(B)/$(1)/klayout.lyt --reference-dir $$(realpath $(B)/$(1)) \
 		--lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$$(realpath build/$(1)/$(TOP).def) \
-		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=build/$(1)/$(TOP).gds \
-		-rd tech_file=build/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 \
-		|| { rm -f build/$(1)/$(TOP).gds; tail -20 build/$(1)/gds.log; exit 1; }
-	grep -q "All LEF cells have matching\|Matches GDS_ALLOW_EMPTY" build/$(1)/gds.log
-	! grep "ERROR" build/$(1)/gds.log
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$$(realpath $(B)/$(1)/$(TOP).def) \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(B)/$(1)/$(TOP).gds \
+		-rd tech_file=$(B)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(B)/$(1)/gds.log 2>&1 \
+		|| { rm -f $(B)/$(1)/$(TOP).gds; tail -20 $(B)/$(1)/gds.log; exit 1; }
+	grep -q "All LEF cells have matching\|Matches GDS_ALLOW_EMPTY" $(B)/$(1)/gds.log
+	! grep "ERROR" $(B)/$(1)/gds.log
 endef
 
-gds: build/final/$(TOP).gds
-build/final/$(TOP).gds: build/final/$(TOP).def
+gds: $(B)/final/$(TOP).gds
+$(B)/final/$(TOP).gds: $(B)/final/$(TOP).def
 	$(call merge_gds,final)
 
-# clock skew, insertion delay and clock slew, one corner and mode a session, on the layout in build/$(CLOCK_LAYOUT)
+# clock skew, insertion delay and clock slew, one corner and mode a session, on the layout in $(B)/$(CLOCK_LAYOUT)
 CLOCK_LAYOUT ?= final
-CLOCK_DIR = build/$(CLOCK_LAYOUT)/clocks
+CLOCK_DIR = $(B)/$(CLOCK_LAYOUT)/clocks
 CLOCK_REPORTS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CLOCK_DIR)/$(corner)_$(mode).rpt))
 clocks: $(CLOCK_REPORTS)
 	cat $(CLOCK_REPORTS) | grep "^clock "
 	! grep -h "^FAIL" $(CLOCK_REPORTS)
 
-$(CLOCK_DIR)/%.rpt: build/$(CLOCK_LAYOUT)/$(TOP).def build/$(CLOCK_LAYOUT)/$(TOP).spef scripts/clock_report.tcl
+$(CLOCK_DIR)/%.rpt: $(B)/$(CLOCK_LAYOUT)/$(TOP).def $(B)/$(CLOCK_LAYOUT)/$(TOP).spef scripts/clock_report.tcl
 	mkdir -p $(CLOCK_DIR)
 	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CLOCK_LAYOUT=$(CLOCK_LAYOUT) \
 		CLOCK_REPORT_FILE=$@.new $(MEASURE) -log $(CLOCK_DIR)/$*.log scripts/clock_report.tcl > /dev/null \
@@ -71,15 +71,15 @@ $(CLOCK_DIR)/%.rpt: build/$(CLOCK_LAYOUT)/$(TOP).def build/$(CLOCK_LAYOUT)/$(TOP
 	mv $@.new $@
 
 # picture of the routed design
-route-picture: build/final/$(TOP).png
-build/final/$(TOP).png: build/final/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=build/final/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
-		> build/final/picture.log 2>&1
+route-picture: $(B)/final/$(TOP).png
+$(B)/final/$(TOP).png: $(B)/final/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$(B)/final/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+		> $(B)/final/picture.log 2>&1
 
 # worst setup paths at SS and hold paths at FF in func, on the sign-off command's parasitics
 # each path's start and end unit, logic depth and cell against wire delay, for the run records
-PATHS_FROM ?= build/final
-PATHS_SPEFS ?= build/signoff/full/parasitics
+PATHS_FROM ?= $(B)/final
+PATHS_SPEFS ?= $(B)/signoff/full/parasitics
 .PHONY: worst-paths
 worst-paths: $(PATHS_FROM)/$(TOP).def
 	mkdir -p $(PATHS_FROM)/paths

@@ -1,9 +1,9 @@
 source flow/setup.tcl
 
 set mode $::env(MODE)
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
-set listing [expr {[info exists ::env(CHECK_LIST)] ? $::env(CHECK_LIST) : "build/place/unconstrained_$mode.txt"}]
-read_db build/place/$top.odb
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [mode_sdc $mode]}]
+set listing [expr {[info exists ::env(CHECK_LIST)] ? $::env(CHECK_LIST) : "$::build/place/unconstrained_$mode.txt"}]
+read_db $::build/place/$top.odb
 read_sdc $sdc
 parasitics
 estimate_parasitics -placement

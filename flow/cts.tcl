@@ -20,8 +20,8 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db build/place/$top.odb
-read_sdc constraints/func.sdc
+read_db $::build/place/$top.odb
+read_sdc $::func_sdc
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 parasitics
@@ -132,7 +132,7 @@ detailed_placement
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 estimate_parasitics -placement
 
 # slew and load repair
@@ -140,7 +140,7 @@ estimate_parasitics -placement
 # nets all the same, so they are freed for this repair, which keeps 10% inside each limit
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # timing repair
 # hold is repaired to 10 ps past its checks, which hold the macros' 50 ps and the 8 ps of uncertainty already,
@@ -151,12 +151,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # reports by scene
-file mkdir build/cts
-report_clock_skew > build/cts/skew.rpt
-report_clock_latency > build/cts/latency.rpt
+file mkdir $::build/cts
+report_clock_skew > $::build/cts/skew.rpt
+report_clock_latency > $::build/cts/latency.rpt
 foreach scene {ss ff} {
-    report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded > build/cts/setup_$scene.rpt
-    report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded > build/cts/hold_$scene.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded > $::build/cts/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded > $::build/cts/hold_$scene.rpt
     foreach side {max min} {
         set paths [find_timing_paths -scenes $scene -path_delay $side -sort_by_slack -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max 0]
@@ -173,7 +173,7 @@ foreach scene {ss ff} {
     }
 }
 report_design_area
-report_cell_usage > build/cts/cells.rpt
+report_cell_usage > $::build/cts/cells.rpt
 
 if {[catch {check_placement -verbose} message]} {
     puts "ERROR: illegal placement: $message"

@@ -20,10 +20,10 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db build/route/$top.odb
+read_db $::build/route/$top.odb
 set ::clock_tree_built 1
 set_routing_layers -signal M2-M7 -clock M4-M7
-file mkdir build/eco
+file mkdir $::build/eco
 set block [ord::get_db_block]
 
 # every mode at both corners, on the routed database's extracted parasitics
@@ -34,9 +34,9 @@ foreach mode $modes {
     define_scene ff_$mode -mode $mode -liberty $fast_libs
 }
 parasitics
-read_spef build/route/$top.spef
+read_spef $::build/route/$top.spef
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [mode_sdc $mode]
 }
 
 # failing ends by scene, and the scenes that fail
@@ -66,8 +66,8 @@ proc failing {} {
 
 set before [failing]
 foreach scene {ss_func ff_shift} {
-    report_checks -scenes $scene -path_delay max -group_path_count 5 > build/eco/setup_${scene}_before.rpt
-    report_checks -scenes $scene -path_delay min -group_path_count 5 > build/eco/hold_${scene}_before.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 5 > $::build/eco/setup_${scene}_before.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 > $::build/eco/hold_${scene}_before.rpt
 }
 
 # what the repair takes on
@@ -119,7 +119,7 @@ global_route -start_incremental
 if {$near_limit} {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 }
-read_sdc -mode func constraints/func.sdc
+read_sdc -mode func $::func_sdc
 if {$setup} {
     repair_timing -setup -repair_tns 100 -skip_pin_swap
 }
@@ -147,10 +147,10 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file $::build/eco/congestion.rpt
 
 # detailed route of the touched nets, fillers again
-detailed_route -output_drc build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 if {[catch {check_placement -verbose} message]} {
@@ -161,7 +161,7 @@ if {[catch {check_placement -verbose} message]} {
 # the database goes out before extraction, which drops the router's patches
 # its DEF is held back until the route and the extraction have passed, so that make runs the stage again
 save eco
-file rename -force build/eco/$top.def build/eco/$top.unchecked.def
+file rename -force $::build/eco/$top.def $::build/eco/$top.unchecked.def
 
 # router violations
 # the database stays for inspection
@@ -174,15 +174,15 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
     puts "ERROR: extraction refused the layout: $message"
     exit 1
 }
-write_spef build/eco/$top.spef
-read_spef build/eco/$top.spef
+write_spef $::build/eco/$top.spef
+read_spef $::build/eco/$top.spef
 failing
 foreach scene {ss_func ff_shift} {
-    report_checks -scenes $scene -path_delay max -group_path_count 5 > build/eco/setup_${scene}_after.rpt
-    report_checks -scenes $scene -path_delay min -group_path_count 5 > build/eco/hold_${scene}_after.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 5 > $::build/eco/setup_${scene}_after.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 > $::build/eco/hold_${scene}_after.rpt
 }
 
 if {$violations > 0} {
     exit 1
 }
-file rename -force build/eco/$top.unchecked.def build/eco/$top.def
+file rename -force $::build/eco/$top.unchecked.def $::build/eco/$top.def

@@ -1,8 +1,8 @@
 source flow/setup.tcl
 
-read_verilog build/synth/$top.v
+read_verilog $::build/synth/$top.v
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -26,17 +26,17 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db build/final/$top.odb
+read_db $::build/final/$top.odb
 set ::clock_tree_built 1
-file mkdir build/leakage
+file mkdir $::build/leakage
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # every mode at both corners, on the parasitics that sign-off extracted from the closed layout
 parasitics
-read_spef -name ss build/signoff/full/parasitics/SS.spef
-read_spef -name ff build/signoff/full/parasitics/FF.spef
-read_spef -name tt build/signoff/full/parasitics/TT.spef
+read_spef -name ss $::build/signoff/full/parasitics/SS.spef
+read_spef -name ff $::build/signoff/full/parasitics/FF.spef
+read_spef -name tt $::build/signoff/full/parasitics/TT.spef
 set modes {func shift capture}
 foreach mode $modes {
     set_mode $mode
@@ -44,20 +44,20 @@ foreach mode $modes {
     define_scene ff_$mode -mode $mode -liberty $fast_libs -spef ff
 }
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [mode_sdc $mode]
 }
 
 # typical corner for the power report alone
 set_mode typical
 define_scene tt_func -mode typical -liberty $typical_libs -spef tt
-read_sdc -mode typical constraints/func.sdc
+read_sdc -mode typical $::func_sdc
 
 # slew and load limits
 # the timer gives no slew to the nets behind the test controls' case analysis, which sign-off judges all the
 # same, so the limits are read in a mode of their own with the functional constraints and both controls freed
 set_mode limits
 define_scene ss_limits -mode limits -liberty $slow_libs -spef ss
-read_sdc -mode limits constraints/func.sdc
+read_sdc -mode limits $::func_sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # activity for the power reports
@@ -111,8 +111,8 @@ set start_setup [worst max ss]
 set start_hold [worst min ff]
 lassign [limit_slack] start_limits start_limit_share
 set start_counts [vt_counts]
-set start_ss [leakage ss_func build/leakage/power_ss_before.rpt]
-set start_tt [leakage tt_func build/leakage/power_tt_before.rpt]
+set start_ss [leakage ss_func $::build/leakage/power_ss_before.rpt]
+set start_tt [leakage tt_func $::build/leakage/power_tt_before.rpt]
 puts [format "leakage: start setup %.2f ps at SS, hold %.2f ps at FF, %d pins over a limit" \
     $start_setup $start_hold $start_limits]
 
@@ -197,7 +197,7 @@ proc pin_shapes {master} {
 # swaps by slack
 # most setup slack first, each cell to RVT or else, from SLVT, to LVT; a swap stands only if timing keeps its
 # margins, and the limits are read once a group of 200 cells, which is tried again cell by cell if they fail
-set swaps [open build/leakage/swaps.txt w]
+set swaps [open $::build/leakage/swaps.txt w]
 puts $swaps "instance from to slack_ps"
 set group_size 200
 set candidates [lsort -real -decreasing -index 1 $candidates]
@@ -247,14 +247,14 @@ set end_setup [worst max ss]
 set end_hold [worst min ff]
 lassign [limit_slack] end_limits end_limit_share
 set end_counts [vt_counts]
-set end_ss [leakage ss_func build/leakage/power_ss_after.rpt]
-set end_tt [leakage tt_func build/leakage/power_tt_after.rpt]
+set end_ss [leakage ss_func $::build/leakage/power_ss_after.rpt]
+set end_tt [leakage tt_func $::build/leakage/power_tt_after.rpt]
 foreach scene {ss_func ff_func} {
-    report_checks -scenes $scene -path_delay max -group_path_count 5 > build/leakage/setup_$scene.rpt
-    report_checks -scenes $scene -path_delay min -group_path_count 5 > build/leakage/hold_$scene.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 5 > $::build/leakage/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 > $::build/leakage/hold_$scene.rpt
 }
 
-set report [open build/leakage/leakage.rpt w]
+set report [open $::build/leakage/leakage.rpt w]
 puts $report "figure before after"
 foreach flavour {R L SL} name {RVT LVT SLVT} {
     puts $report [format "%s_cells %d %d" $name [dict get $start_counts $flavour] [dict get $end_counts $flavour]]
@@ -294,4 +294,4 @@ save leakage
 
 # parasitics for hand-off, as for the closed layout
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/leakage/$top.spef
+write_spef $::build/leakage/$top.spef

@@ -1,8 +1,8 @@
 source flow/setup.tcl
 source flow/scan.tcl
 
-read_db build/floorplan/$top.odb
-read_sdc constraints/func.sdc
+read_db $::build/floorplan/$top.odb
+read_sdc $::func_sdc
 parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -20,21 +20,21 @@ buffer_ports
 # nets all the same, so they are freed for the slew and load repair, which keeps 10% inside each limit
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > build/place/setup.rpt
-report_checks -path_delay max -group_path_count 40 -format end > build/place/setup_ends.rpt
-report_checks -path_delay min -group_path_count 5 > build/place/hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::build/place/setup.rpt
+report_checks -path_delay max -group_path_count 40 -format end > $::build/place/setup_ends.rpt
+report_checks -path_delay min -group_path_count 5 > $::build/place/hold.rpt
 report_wns
 report_tns
 report_worst_slack -min
 report_design_area
-report_cell_usage > build/place/cells.rpt
+report_cell_usage > $::build/place/cells.rpt
 
 # checks
 if {[catch {check_placement -verbose} message]} {

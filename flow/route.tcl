@@ -20,14 +20,14 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db build/cts/$top.odb
+read_db $::build/cts/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
-file mkdir build/route
+file mkdir $::build/route
 
 proc summary {label} {
     foreach scene {ss ff} {
@@ -53,7 +53,7 @@ proc summary {label} {
 # M2 loses a share to pin access and the rails' vias, the upper layers less
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.2
-global_route -congestion_report_file build/route/congestion.rpt
+global_route -congestion_report_file $::build/route/congestion.rpt
 estimate_parasitics -global_routing
 summary global
 
@@ -63,16 +63,16 @@ summary global
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $::build/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
 summary repaired
 report_design_area
-report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > build/route/global_setup_ss.rpt
-report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded > build/route/global_hold_ff.rpt
+report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $::build/route/global_setup_ss.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded > $::build/route/global_hold_ff.rpt
 
 # judged before detailed routing
 # global_route and its incremental end stop with an error on overflow, since neither is given -allow_congestion,
@@ -104,15 +104,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
         incr rules
     }
 }
-if {$rules > 0 && [check_antennas -report_file build/route/antenna_global.rpt] > 0} {
+if {$rules > 0 && [check_antennas -report_file $::build/route/antenna_global.rpt] > 0} {
     repair_antennas -jumper_only
 }
 
 # detailed route
-detailed_route -output_drc build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set antennas 0
 if {$rules > 0} {
-    set antennas [check_antennas -report_file build/route/antenna.rpt]
+    set antennas [check_antennas -report_file $::build/route/antenna.rpt]
 }
 
 # fillers
@@ -127,7 +127,7 @@ if {[catch {check_placement -verbose} message]} {
 # the database goes out before extraction, which drops the router's patches
 # its DEF is held back until the route and the extraction have passed, so that make runs the stage again
 save route
-file rename -force build/route/$top.def build/route/$top.unchecked.def
+file rename -force $::build/route/$top.def $::build/route/$top.unchecked.def
 
 # router violations
 # the database stays for inspection
@@ -139,13 +139,13 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
     puts "ERROR: extraction refused the layout: $message"
     exit 1
 }
-write_spef build/route/$top.spef
-read_spef build/route/$top.spef
+write_spef $::build/route/$top.spef
+read_spef $::build/route/$top.spef
 summary extracted
-report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > build/route/setup_ss.rpt
-report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded > build/route/hold_ff.rpt
+report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded > $::build/route/setup_ss.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded > $::build/route/hold_ff.rpt
 
 if {$violations > 0 || $antennas > 0} {
     exit 1
 }
-file rename -force build/route/$top.unchecked.def build/route/$top.def
+file rename -force $::build/route/$top.unchecked.def $::build/route/$top.def

@@ -1,6 +1,18 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libs build/lib
 set top ktx
+
+# the grade's build folder and functional constraints; the product grade's by default
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set libs $build/lib
+
+# a mode's constraints: func is the grade's own, and shift and capture are the same in every grade
+proc mode_sdc {mode} {
+    if {$mode eq "func"} {
+        return $::func_sdc
+    }
+    return constraints/$mode.sdc
+}
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -29,8 +41,8 @@ proc parasitics {} {
 }
 
 proc save {stage} {
-    file mkdir build/$stage
-    write_db build/$stage/$::top.odb
-    write_def build/$stage/$::top.def
-    write_verilog build/$stage/$::top.v
+    file mkdir $::build/$stage
+    write_db $::build/$stage/$::top.odb
+    write_def $::build/$stage/$::top.def
+    write_verilog $::build/$stage/$::top.v
 }

@@ -2,8 +2,8 @@
 .SECONDEXPANSION:
 
 # hand-off views of the delivered layout
-VIEWS_FROM ?= build/leakage
-VIEWS = build/views
+VIEWS_FROM ?= $(B)/leakage
+VIEWS = $(B)/views
 VIEWS_WORK = $(VIEWS)/work
 TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 
@@ -35,23 +35,23 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(VIEWS_FROM)/$(TOP).odb flow/views_abs
 	$(call view_session,abstract,,abstract)
 
 # parasitics as the sign-off run of the delivered layout extracted them, so that the views time as it did
-VIEWS_PARASITICS ?= build/signoff/leakage/parasitics
+VIEWS_PARASITICS ?= $(B)/signoff/leakage/parasitics
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS_PARASITICS)/%.spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # clock arrival at the reference register, by mode and corner
 $(VIEWS_WORK)/arrival_%.txt: $(VIEWS_FROM)/$(TOP).odb $(VIEWS)/$(TOP)_$$(lastword $$(subst _, ,$$*)).spef \
-		constraints/$$(firstword $$(subst _, ,$$*)).sdc flow/views_arrival.tcl flow/views_liberty.tcl
+		$$(call mode_sdc,$$(firstword $$(subst _, ,$$*))) flow/views_arrival.tcl flow/views_liberty.tcl
 	$(call view_session,arrival_$*,VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
-		VIEWS_ARRIVAL=$@,arrival)
+		VIEWS_MODE_SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) VIEWS_ARRIVAL=$@,arrival)
 
 # stand-alone constraints, with the arrival written out
-$(VIEWS)/$(TOP)_%.sdc: constraints/$$(firstword $$(subst _, ,$$*)).sdc $(VIEWS_WORK)/arrival_%.txt flow/views_sdc.tcl
+$(VIEWS)/$(TOP)_%.sdc: $$(call mode_sdc,$$(firstword $$(subst _, ,$$*))) $(VIEWS_WORK)/arrival_%.txt flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $< $(VIEWS_WORK)/arrival_$*.txt $(lastword $(subst _, ,$*)) $@
 
 # timing models from the func constraints without the driving cell, which the model would count into every arc
-$(VIEWS_WORK)/model_%.sdc: constraints/func.sdc $(VIEWS_WORK)/arrival_func_%.txt flow/views_sdc.tcl
+$(VIEWS_WORK)/model_%.sdc: $(FUNC_SDC) $(VIEWS_WORK)/arrival_func_%.txt flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $< $(VIEWS_WORK)/arrival_func_$*.txt $* $@ -no_driving_cell
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_FROM)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS_WORK)/model_%.sdc \

@@ -4,7 +4,7 @@ read_spef $::env(VIEWS)/ktx_$corner.spef
 
 # the committed constraints, whose port budgets count from the register nearest the mean clock arrival
 set ::clock_tree_built 1
-read_sdc constraints/$::env(VIEWS_MODE).sdc
+read_sdc $::env(VIEWS_MODE_SDC)
 
 set file [open $::env(VIEWS_ARRIVAL).new w]
 foreach clock [all_clocks] {

@@ -10,7 +10,8 @@ foreach line [split [read -nonewline $file] \n] {
 }
 close $file
 
-set mode [file rootname [file tail $constraints]]
+# the mode is the file's name, less a grade's suffix such as _1250
+set mode [regsub {_\d+$} [file rootname [file tail $constraints]] {}]
 set lines [list "# $mode constraints of ktx with the clock arrival of the routed layout at $corner"]
 set reference {}
 set budgets {}

@@ -17,6 +17,12 @@ ktx,setup_slack_ns,0.042103
 ktx,synth_cells,83234
 ktx,timed_endpoints,88876
 ktx,wire_length_um,741270
+ktx_1250,bench_flood_update_cycles,696
+ktx_1250,bench_throughput_mbps,31932.3
+ktx_1250,bench_update_cycles,698
+ktx_1250,bench_workload_end_ns,39558.4
+ktx_1250,bench_workload_start_ns,10825.6
+ktx_1250,synth_cells,85957
 ktx_leakage,bench_flood_update_cycles,696
 ktx_leakage,bench_throughput_mbps,27940.8
 ktx_leakage,bench_update_cycles,698

@@ -1,6 +1,6 @@
-CHECK_DIR ?= build/checks
-CHECK_DEF ?= build/place/ktx.def
-CHECK_NETLIST ?= build/place/ktx.v
+CHECK_DIR ?= $(B)/checks
+CHECK_DEF ?= $(B)/place/ktx.def
+CHECK_NETLIST ?= $(B)/place/ktx.v
 FLOORPLAN_SETTINGS = flow/floorplan.tcl flow/place.tcl
 VT_MIX_FLAGS ?= --max-slvt 28
 
@@ -14,7 +14,7 @@ $(CHECK_DIR)/chains.txt $(CHECK_DIR)/chains.hex &: $(CHECK_NETLIST)
 check-chains: $(CHECK_DIR)/chains.txt
 
 check-floorplan: $(CHECK_DIR)/chains.txt
-	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) --synthesized build/synth/ktx.v \
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) --synthesized $(B)/synth/ktx.v \
 		--chains $(CHECK_DIR)/chains.txt --require-chains
 
 check-vt-mix:

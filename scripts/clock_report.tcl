@@ -24,16 +24,16 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db build/$layout/$top.odb
+read_db $::build/$layout/$top.odb
 define_scene $corner -liberty $libs
-read_spef build/$layout/$top.spef
+read_spef $::build/$layout/$top.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
 # clock-path slew limits that the mode's constraints set, by clock
 set slew_limits {}
-set file [open constraints/$mode.sdc]
+set file [open [mode_sdc $mode]]
 foreach line [split [read $file] \n] {
     if {[regexp {^\s*set_max_transition\s+(\S+)\s+-clock_path\s+(.+)$} $line -> limit objects]} {
         foreach clock [subst $objects] {

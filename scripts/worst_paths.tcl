@@ -26,7 +26,7 @@ read_db $layout/$top.odb
 define_scene $corner -liberty $libs
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
 # worst path to each of the worst ends, with input pins so that wire and cell delays part
