@@ -1,5 +1,13 @@
+`ifdef KTX_GRADE_1250
+`define KTX_FAST_DEFAULT 1
+`else
+`define KTX_FAST_DEFAULT 0
+`endif
+
 module ktx #(
-    parameter LANES = 2
+    parameter LANES = 2,
+    // 1 selects the 1.25 GHz grade's timing structures; 0 builds the product grade
+    parameter FAST = `KTX_FAST_DEFAULT
 ) (
     input  wire         clk,
     input  wire         rst_n,
