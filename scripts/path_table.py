@@ -29,6 +29,7 @@ def parse(text):
         data = data.split("clock network delay")[-1]
         cell = wire = 0.0
         depth = 0
+        cells = []
         launched = False
         for line in data.splitlines():
             point = POINT.match(line)
@@ -46,13 +47,14 @@ def parse(text):
                 if launched:
                     depth += 1
                 cell += delay
+                cells.append(kind)
                 launched = True
             elif launched:
                 wire += delay
         paths.append({
             "slack": float(slack.group(1)),
             "start": start.group(1), "end": end.group(1),
-            "depth": depth, "cell": cell, "wire": wire,
+            "depth": depth, "cell": cell, "wire": wire, "cells": cells,
         })
     if not paths:
         sys.exit("FAIL no path in the report")
