@@ -183,14 +183,17 @@ include flow/backend.mk
 # leakage recovery on the closed layout
 include flow/leakage.mk
 
-# sign-off of the closed layout and the project's own checks on it, then the leakage ECO on its database with
-# its own sign-off and checks, then the hand-off views of the ECO's layout, which is the delivered one
+# sign-off of one grade: the closed layout and the project's own checks on it, then the leakage ECO on its
+# database with its own sign-off and checks, then the hand-off views of the ECO's layout, which is the delivered one
 # every check runs, and any miss fails the target; the command writes its figures to runs/signoff.csv
+# one sign-off run at a time on the machine, since two of them with the other grade's timing sessions ran out of memory
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOCK = flock build/.signoff.lock
 FINAL_CHECKS = CHECK_DIR=$(B)/checks/final CHECK_DEF=$(B)/final/$(TOP).def CHECK_NETLIST=$(B)/final/$(TOP).v
-signoff: $(B)/final/$(TOP).gds
+.PHONY: grade-signoff
+grade-signoff: $(B)/final/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/full -j $(THREADS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/full -j $(THREADS) || status=1; \
 	for check in check-floorplan check-vt-mix check-chains check-reset-x-netlist check-scan clocks worst-paths; do \
 		$(MAKE) $(FINAL_CHECKS) $$check || status=1; \
 	done; \
@@ -198,15 +201,32 @@ signoff: $(B)/final/$(TOP).gds
 	$(MAKE) views || status=1; \
 	exit $$status
 
-# the release bars on both configurations, after make signoff has recorded their figures in runs/signoff.csv:
+# both grades side by side, or one alone with GRADES=product or GRADES=1250
+# the product grade runs at THREADS and the speed grade at THREADS_1250, the counts at which their layouts repeat
+GRADES ?= product 1250
+THREADS_1250 ?= 7
+grade_settings = $(if $(filter product,$(1)),GRADE= THREADS=$(THREADS),GRADE=1250 THREADS=$(THREADS_1250))
+.PHONY: signoff release $(foreach grade,product 1250,signoff-$(grade) release-$(grade))
+signoff:
+	mkdir -p build
+	$(MAKE) -j2 $(foreach grade,$(GRADES),signoff-$(grade))
+signoff-product signoff-1250: signoff-%:
+	$(MAKE) $(call grade_settings,$*) grade-signoff
+
+# the release bars on every configuration, after make signoff has recorded their figures in runs/signoff.csv:
 # nothing may be open, and each run's figures must match that record; the command takes --release or --record,
-# not both, so these are runs of their own (make -j2 release runs them side by side)
-.PHONY: release release-closed release-leakage
-release: release-closed release-leakage
+# not both, so these are runs of their own
+release:
+	mkdir -p build
+	$(MAKE) -j2 $(foreach grade,$(GRADES),release-$(grade))
+release-product release-1250: release-%:
+	$(MAKE) $(call grade_settings,$*) release-closed release-leakage
+
+.PHONY: release-closed release-leakage
 release-closed:
-	signoff run signoff/$(CONFIG).toml --release --out $(B)/signoff/release_closed -j $(THREADS)
+	$(SIGNOFF_LOCK) signoff run signoff/$(CONFIG).toml --release --out $(B)/signoff/release_closed -j $(THREADS)
 release-leakage:
-	signoff run signoff/$(CONFIG)_leakage.toml --release --out $(B)/signoff/release_leakage -j $(THREADS)
+	$(SIGNOFF_LOCK) signoff run signoff/$(CONFIG)_leakage.toml --release --out $(B)/signoff/release_leakage -j $(THREADS)
 
 clean:
 	rm -rf $(B)/stamps $(B)/lib $(B)/synth $(B)/floorplan $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final \
