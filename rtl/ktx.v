@@ -281,7 +281,8 @@ assign m_axis_tvalid = framer_tvalid & core_rst_n;
 
 ktx_framer #(
     .LANES (LANES),
-    .TAGW  (TAGW)
+    .TAGW  (TAGW),
+    .READY_SLICE (FAST)
 ) u_framer (
     .clk              (clk),
     .rst_n            (core_rst_n),

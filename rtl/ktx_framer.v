@@ -1,6 +1,7 @@
 module ktx_framer #(
   parameter LANES = 2,
-  parameter TAGW = 8
+  parameter TAGW = 8,
+  parameter READY_SLICE = 0
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
@@ -446,7 +447,8 @@ module ktx_framer #(
 
   ktx_framer_out #(
     .SLOTS(SLOTS),
-    .SW(SW)
+    .SW(SW),
+    .READY_SLICE(READY_SLICE)
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,6 +1,7 @@
 module ktx_framer_out #(
   parameter SLOTS = 12,
-  parameter SW = 4
+  parameter SW = 4,
+  parameter READY_SLICE = 0
 ) (
   input  wire          clk,
   input  wire          rst_n,
@@ -135,45 +136,102 @@ module ktx_framer_out #(
   end
 
   // stream registers
-  wire out_load = !m_axis_tvalid || m_axis_tready;
+  generate
+    if (READY_SLICE) begin : slice
+      // the entries load on emit alone, so m_axis_tready reaches only the read pointers and the fill
+      // flags. One read pointer per 16 port bits keeps the select off a high-fanout net ahead of the port.
+      localparam WIDTH = 155;
+      localparam COPIES = (WIDTH + 15) / 16;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      m_axis_tvalid <= skid_valid || emit;
-      skid_valid <= 1'b0;
-    end else if (emit) begin
-      skid_valid <= 1'b1;
+      genvar b;
+      reg              write_ptr;
+      reg [COPIES-1:0] read_ptr;
+      reg [127:0]      entry_data [0:1];
+      reg [26:0]       entry_side [0:1];
+
+      wire             pop = m_axis_tvalid && m_axis_tready;
+      wire [WIDTH-1:0] entry0 = {entry_data[0], entry_side[0]};
+      wire [WIDTH-1:0] entry1 = {entry_data[1], entry_side[1]};
+      wire [WIDTH-1:0] port_beat;
+
+      // skid_valid marks both entries full, which stops the emit
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          m_axis_tvalid <= 1'b0;
+          skid_valid <= 1'b0;
+          read_ptr <= {COPIES{1'b0}};
+          write_ptr <= 1'b0;
+        end else begin
+          m_axis_tvalid <= emit || skid_valid || (m_axis_tvalid && !m_axis_tready);
+          skid_valid <= m_axis_tvalid && !m_axis_tready && (emit || skid_valid);
+          read_ptr <= read_ptr ^ {COPIES{pop}};
+          write_ptr <= write_ptr ^ emit;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (emit)
+          entry_data[write_ptr] <= beat_data;
+      end
+
+      // sideband is reset and loaded only with a beat, so the port is never unknown
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          entry_side[0] <= 27'd0;
+          entry_side[1] <= 27'd0;
+        end else if (emit) begin
+          entry_side[write_ptr] <= {beat_keep, beat_user, finish};
+        end
+      end
+
+      for (b = 0; b < WIDTH; b = b + 1) begin : select
+        assign port_beat[b] = read_ptr[b / 16] ? entry1[b] : entry0[b];
+      end
+
+      always @*
+        {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast} = port_beat;
+    end else begin : registers
+      wire out_load = !m_axis_tvalid || m_axis_tready;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          m_axis_tvalid <= 1'b0;
+          skid_valid <= 1'b0;
+        end else if (out_load) begin
+          m_axis_tvalid <= skid_valid || emit;
+          skid_valid <= 1'b0;
+        end else if (emit) begin
+          skid_valid <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (out_load)
+          m_axis_tdata <= skid_valid ? skid_data : beat_data;
+      end
+
+      // sideband is reset and loaded only with a beat, so it is never unknown
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          m_axis_tkeep <= 16'd0;
+          m_axis_tuser <= 10'd0;
+          m_axis_tlast <= 1'b0;
+        end else if (out_load && (skid_valid || emit)) begin
+          m_axis_tkeep <= skid_valid ? skid_keep : beat_keep;
+          m_axis_tuser <= skid_valid ? skid_user : beat_user;
+          m_axis_tlast <= skid_valid ? skid_last : finish;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!out_load && emit) begin
+          skid_data <= beat_data;
+          skid_keep <= beat_keep;
+          skid_user <= beat_user;
+          skid_last <= finish;
+        end
+      end
     end
-  end
-
-  always @(posedge clk) begin
-    if (out_load)
-      m_axis_tdata <= skid_valid ? skid_data : beat_data;
-  end
-
-  // sideband is reset and loaded only with a beat, so it is never unknown
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tkeep <= 16'd0;
-      m_axis_tuser <= 10'd0;
-      m_axis_tlast <= 1'b0;
-    end else if (out_load && (skid_valid || emit)) begin
-      m_axis_tkeep <= skid_valid ? skid_keep : beat_keep;
-      m_axis_tuser <= skid_valid ? skid_user : beat_user;
-      m_axis_tlast <= skid_valid ? skid_last : finish;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!out_load && emit) begin
-      skid_data <= beat_data;
-      skid_keep <= beat_keep;
-      skid_user <= beat_user;
-      skid_last <= finish;
-    end
-  end
+  endgenerate
 
 endmodule
