@@ -109,7 +109,7 @@ equivalence: $(B)/place/$(TOP).def
 ci-flow: place constrained constrained-bad early equivalence
 
 # verification
-UNIT_BENCHES = aes_lane ghash keysched framer regs context
+UNIT_BENCHES = aes_lane ghash keysched framer framer_fast regs context
 UNIT_DIR = $(B)/unit
 
 .PHONY: model model-check unit function proof checks-ci ci
@@ -144,17 +144,24 @@ UNIT_ghash = rtl/ktx_ghash.v
 UNIT_keysched = rtl/ktx_sha256.v rtl/ktx_keysched.v
 UNIT_framer = tests/unit/framer_model_pkg.sv tests/unit/framer_lane_model.sv tests/unit/framer_ghash_model.sv \
 	rtl/ktx_fifo.v rtl/ktx_framer_in.v rtl/ktx_framer_xor.v rtl/ktx_framer_hash.v rtl/ktx_framer_out.v rtl/ktx_framer.v
+# the framer bench again, with the speed grade's registered ready
+UNIT_framer_fast = $(UNIT_framer)
+UNIT_BENCH_framer_fast = framer
+UNIT_FLAGS_framer_fast = -GREADY_SLICE=1
 UNIT_regs = rtl/ktx_sync.v rtl/ktx_reset_sync.v rtl/ktx_handshake.v rtl/ktx_regs.v
 UNIT_context = tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v \
 	rtl/ktx_clock_gate.v rtl/ktx_sram_256x128.v rtl/ktx_sram_256x256.v rtl/ktx_context.v
 VERILATOR_UNIT = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
+# a bench entry runs tests/unit/NAME_tb.sv, or the bench that UNIT_BENCH_NAME names, with UNIT_FLAGS_NAME
+unit_tb = $(or $(UNIT_BENCH_$(1)),$(1))_tb
+
 unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
-$(UNIT_DIR)/%.pass: tests/unit/%_tb.sv $(RTL) FORCE
+$(UNIT_DIR)/%.pass: $(RTL) FORCE
 	mkdir -p $(UNIT_DIR)
-	$(VERILATOR_UNIT) --Mdir $(UNIT_DIR)/$* --top-module $*_tb $(UNIT_$*) $< > $(UNIT_DIR)/$*.build.log 2>&1 \
-		|| { tail -20 $(UNIT_DIR)/$*.build.log; exit 1; }
-	$(UNIT_DIR)/$*/V$*_tb > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
+	$(VERILATOR_UNIT) --Mdir $(UNIT_DIR)/$* --top-module $(call unit_tb,$*) $(UNIT_FLAGS_$*) $(UNIT_$*) \
+		tests/unit/$(call unit_tb,$*).sv > $(UNIT_DIR)/$*.build.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.build.log; exit 1; }
+	$(UNIT_DIR)/$*/V$(call unit_tb,$*) > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
 	! grep -q FAIL $(UNIT_DIR)/$*.log
 	grep "^PASS" $(UNIT_DIR)/$*.log | tail -1
 	touch $@

@@ -9,9 +9,11 @@ module framer_tb;
   parameter int TAGW = 8;
   parameter int CTX_LAT = 3;
   parameter int LANE_LAT = 20;
+  parameter int READY_SLICE = 0;
   parameter string VECTORS = "tests/cases/framer_vectors.hex";
 
   localparam int FULL = 16384;
+  localparam int MIN_RUN = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -70,7 +72,8 @@ module framer_tb;
 
   ktx_framer #(
     .LANES(LANES),
-    .TAGW(TAGW)
+    .TAGW(TAGW),
+    .READY_SLICE(READY_SLICE)
   ) dut (.*);
 
   for (genvar g = 0; g < LANES; g++) begin : lane
@@ -416,12 +419,122 @@ module framer_tb;
   int     first_beat_rec [$];
   longint last_progress = 0;
 
-  initial
-    m_axis_tready = 1'b0;
+  // backpressure
+  // records of mode 1 are taken at full rate. The others get episodes of each pattern in turn, every one
+  // after a stall that fills the block buffer, so that beats are waiting when the pattern starts.
+  typedef enum int {FILL, RANDOM, LOW_ONE, LOW_TWO, LOW_MANY, TOGGLE, NEW_BEAT, PATTERNS} pattern_t;
+
+  // ready codes: low, high, or high except in the first cycle of each new beat
+  localparam int LOW = 0;
+  localparam int HIGH = 1;
+  localparam int REFUSE_NEW = 2;
+
+  int       schedule_code [$];
+  pattern_t schedule_pattern [$];
+  int       ready_code = LOW;
+  pattern_t pattern_now = FILL;
+  pattern_t pattern_before = FILL;
+  pattern_t next_pattern = RANDOM;
+  logic     valid_before = 1'b0;
+  logic     taken_before = 1'b0;
+
+  task automatic plan(input pattern_t pattern, input int code, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      schedule_code.push_back(code);
+      schedule_pattern.push_back(pattern);
+    end
+  endtask
+
+  task automatic plan_episode(input pattern_t pattern);
+    plan(FILL, LOW, $urandom_range(40, 20));
+    plan(FILL, HIGH, $urandom_range(3, 1));
+    case (pattern)
+      RANDOM:
+        for (int i = 0; i < 32; i++)
+          plan(pattern, ($urandom_range(99) < 60) ? HIGH : LOW, 1);
+      LOW_ONE, LOW_TWO:
+        repeat (3) begin
+          plan(pattern, LOW, (pattern == LOW_ONE) ? 1 : 2);
+          plan(pattern, HIGH, $urandom_range(8, 1));
+        end
+      LOW_MANY: begin
+        plan(pattern, LOW, $urandom_range(64, 8));
+        plan(pattern, HIGH, $urandom_range(8, 1));
+      end
+      TOGGLE:
+        for (int i = 0; i < 24; i++)
+          plan(pattern, i % 2, 1);
+      default:
+        plan(pattern, REFUSE_NEW, 24);
+    endcase
+  endtask
+
+  wire new_beat = m_axis_tvalid && (!valid_before || taken_before);
+
+  assign m_axis_tready = (ready_code == HIGH) || (ready_code == REFUSE_NEW && !new_beat);
 
   always @(posedge clk) begin
-    if (rst_n)
-      m_axis_tready <= (mode_at(out_rec) == 1) || ($urandom_range(99) < 60);
+    if (!rst_n) begin
+      ready_code <= LOW;
+      valid_before <= 1'b0;
+      taken_before <= 1'b0;
+    end else begin
+      valid_before <= m_axis_tvalid;
+      taken_before <= m_axis_tvalid && m_axis_tready;
+      pattern_before <= pattern_now;
+      if (mode_at(out_rec) == 1) begin
+        ready_code <= HIGH;
+      end else begin
+        if (schedule_code.size() == 0) begin
+          plan_episode(next_pattern);
+          next_pattern = (next_pattern == NEW_BEAT) ? RANDOM : pattern_t'(next_pattern + 1);
+        end
+        ready_code <= schedule_code.pop_front();
+        pattern_now <= schedule_pattern.pop_front();
+      end
+    end
+  end
+
+  // stream protocol and throughput of the output stage
+  // a beat must hold while it waits. The output stage must fill under every pattern, and skid_valid
+  // marks it full with either setting of READY_SLICE.
+  logic         waiting = 1'b0;
+  logic [154:0] waiting_beat;
+  logic         full_before = 1'b0;
+  int           full_count [PATTERNS];
+  int           refused_new = 0;
+  int           run = 0;
+  int           longest_run = 0;
+
+  initial
+    foreach (full_count[p])
+      full_count[p] = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      full_before <= 1'b0;
+      run <= 0;
+    end else begin
+      if (waiting && !m_axis_tvalid)
+        fail("m_axis_tvalid fell before its beat was taken");
+      else if (waiting && {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast} != waiting_beat)
+        fail("output beat changed while waiting for m_axis_tready");
+      waiting <= m_axis_tvalid && !m_axis_tready;
+      waiting_beat <= {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast};
+      full_before <= dut.u_out.skid_valid;
+      if (dut.u_out.skid_valid && !full_before)
+        full_count[pattern_before]++;
+      if (new_beat && !m_axis_tready)
+        refused_new++;
+      if (m_axis_tvalid && m_axis_tready) begin
+        run <= run + 1;
+        if (run + 1 > longest_run)
+          longest_run <= run + 1;
+      end else begin
+        run <= 0;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -573,6 +686,17 @@ module framer_tb;
       fail($sformatf("%0d malformed reports, expected %0d", bads_seen, bad_expect.size()));
     if (ks_count == 0)
       fail("no key schedule borrow was exercised");
+    $display("output buffer full after fill %0d, random %0d, low 1 %0d, low 2 %0d, low many %0d, toggle %0d, new beat %0d",
+             full_count[FILL], full_count[RANDOM], full_count[LOW_ONE], full_count[LOW_TWO], full_count[LOW_MANY],
+             full_count[TOGGLE], full_count[NEW_BEAT]);
+    $display("new beats refused %0d, longest run of beats on consecutive cycles %0d", refused_new, longest_run);
+    for (pattern_t p = LOW_ONE; p < PATTERNS; p = pattern_t'(p + 1))
+      if (full_count[p] == 0)
+        fail($sformatf("output buffer never full under backpressure pattern %s", p.name()));
+    if (refused_new == 0)
+      fail("m_axis_tready never fell with a new beat");
+    if (longest_run < MIN_RUN)
+      fail($sformatf("at most %0d beats on consecutive cycles, expected %0d", longest_run, MIN_RUN));
     if (req_rec != rec_kind.size()) begin
       int left;
       left = 0;
