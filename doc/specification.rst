@@ -289,16 +289,16 @@ before any logic.
 Memories
 ~~~~~~~~
 
-==================  ===================  ==========================================
-instance            macro                row contents (flow = address)
-==================  ===================  ==========================================
-``u_key0``          ``fakeram_256x128``  AES key of generation 0
-``u_key1``          ``fakeram_256x128``  AES key of generation 1
-``u_hkey0``         ``fakeram_256x128``  GHASH key H of generation 0
-``u_hkey1``         ``fakeram_256x128``  GHASH key H of generation 1
-``u_ivseq``         ``fakeram7_256x256`` {seq[63:0], iv1[95:0], iv0[95:0]}
-``u_secret``        ``fakeram7_256x256`` newest traffic secret
-==================  ===================  ==========================================
+==================  =====================  ==========================================
+instance            macro                  row contents (flow = address)
+==================  =====================  ==========================================
+``u_key0``          ``fakeram_256x128``    AES key of generation 0
+``u_key1``          ``fakeram_256x128``    AES key of generation 1
+``u_hkey0``         ``fakeram_256x128``    GHASH key H of generation 0
+``u_hkey1``         ``fakeram_256x128``    GHASH key H of generation 1
+``u_ivseq``         ``fakeram7_256x256``   {seq[63:0], iv1[95:0], iv0[95:0]}
+``u_secret``        ``fakeram7_256x256``   newest traffic secret
+==================  =====================  ==========================================
 
 The macros sit inside ``u_context``. A core reset clears the flags but
 not the macros, and a flow's rows are written before it becomes valid.
@@ -366,13 +366,13 @@ Minimum reset length
 
 A reset must reach both domains and clock every gated bank once:
 
-==========================================================  ==============
-step                                                         cycles
-==========================================================  ==============
-synchronizer into the other domain                           2
-clock gate latch opens, first gated edge with reset applied  1
-margin for the asynchronous assertion edge                   1
-==========================================================  ==============
+============================================================  ==============
+step                                                          cycles
+============================================================  ==============
+synchronizer into the other domain                            2
+clock gate latch opens, first gated edge with reset applied   1
+margin for the asynchronous assertion edge                    1
+============================================================  ==============
 
 Each of ``rst_n`` and ``presetn`` must therefore be held low for at
 least 4 cycles of ``clk`` and 4 cycles of ``pclk``, whichever is longer:
