@@ -9,6 +9,8 @@ of floorplan to upright macro columns was reviewed in the same way, by a
 reviewer given only the requirements, the specification, the integration
 notes and the floorplan and grid scripts, which added C1 and C2. C3 came
 from the congestion report of the first full route of that floorplan.
+The plan's 1.25 GHz speed grade was reviewed in the same way, with its
+limits and the records of release 1.0, which added G1.
 Each row gives the failing case, its severity, the fix and what covers
 it. Bench runs are named as in ``tb/README.rst``.
 
@@ -116,4 +118,13 @@ C3     high      Run ``route_3``: stream pins in front of    Stream pins only ov
                  323 global-route cells over capacity; the   cells reach the east end.
                  cells were packed between x 190 and 380
                  um.
+G1     high      At 800 ps the neighbours keep 366 ps of     With ``READY_SLICE`` = 1, which the speed   the port budgets of the speed grade's
+                 each stream, which leaves about 407 ps      grade sets, the output stage holds its two  sign-off; unit bench ``framer_fast``
+                 from a stream pin. ``m_axis_tready``        beats in entries that load on emit alone,
+                 fanned out to about 132 loads (the output   and read pointers select the one on the
+                 register enables and the backpressure       port. ``m_axis_tready`` reaches only the
+                 behind them), and its path of +7.9 ps at    read pointers and fill flags, 12
+                 914 ps is about -106 ps at 800 ps.          registers in the speed grade's synthesis
+                                                             against 312 in the product grade's. The
+                                                             product grade keeps its structure.
 =====  ========  ==========================================  ==========================================  ==========================================

@@ -88,6 +88,41 @@ length block) and to the output aligner, which shifts it by the 5 header
 bytes. The tag is E_K(J0) XOR the GHASH result. ``m_axis_tready`` low
 stops the output, then the dispatcher, then ``s_axis_tready``.
 
+Output stage
+~~~~~~~~~~~~
+
+The output aligner emits a beat only while the output stage has room for
+it. The stage holds two beats and takes one from the port in every cycle
+in which ``m_axis_tvalid`` and ``m_axis_tready`` are high, so a stream
+with ``m_axis_tready`` held high passes one beat per cycle. A beat is on
+the port in the cycle after it is emitted, and it holds there with its
+``tlast``, ``tkeep`` and ``tuser`` until it is taken. While the core is
+in reset the stage is empty.
+
+The parameter ``READY_SLICE`` selects the structure. With 0, the product
+grade, the port registers and a skid register behind them hold the two
+beats, and ``m_axis_tready`` enables every port register. With 1, the
+1.25 GHz speed grade, two equal entries hold the beats and load only
+when a beat is emitted, and ten copies of a read pointer (one per 16
+port bits) select the entry on the port through one multiplexer.
+``m_axis_tready`` then reaches only the read pointers and the two fill
+flags, through a few gates, because the 800 ps period leaves about 407
+ps from the pin after the neighbour's 366 ps. Both structures give the
+same behaviour at the ports, cycle for cycle, so the speed grade adds no
+latency.
+
+=================  =======  ======================  ==========================================
+parameter          default  module                  effect
+=================  =======  ======================  ==========================================
+``LANES``          2        ``ktx``                 number of AES counter lanes, 2 or 3
+``FAST``           0        ``ktx``                 1 selects the speed grade's structures.
+                                                    It is 1 when the macro
+                                                    ``KTX_GRADE_1250`` is defined
+``READY_SLICE``    0        ``ktx_framer``,         1 gives the output stage a registered
+                            ``ktx_framer_out``      ``m_axis_tready``. ``ktx`` sets it from
+                                                    ``FAST``
+=================  =======  ======================  ==========================================
+
 Throughput
 ~~~~~~~~~~
 
