@@ -23,7 +23,7 @@ views: $(VIEW_FILES) $(VIEW_CHECKS)
 # one layout tool session, logged under work
 define view_session
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_FROM=$(VIEWS_FROM) VIEWS=$(VIEWS) $(2) $(MEASURE) -log $(VIEWS_WORK)/$(1).log flow/views_$(3).tcl > /dev/null \
+	VIEWS_FROM=$(VIEWS_FROM) VIEWS=$(VIEWS) $(2) $(MEASURE) -log $(VIEWS_WORK)/$(1).log $(or $(4),flow/views_$(3).tcl) > /dev/null \
 		|| { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }
 endef
 
@@ -54,9 +54,11 @@ $(VIEWS)/$(TOP)_%.sdc: $$(call mode_sdc,$$(firstword $$(subst _, ,$$*))) $(VIEWS
 $(VIEWS_WORK)/model_%.sdc: $(FUNC_SDC) $(VIEWS_WORK)/arrival_func_%.txt flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $< $(VIEWS_WORK)/arrival_func_$*.txt $* $@ -no_driving_cell
 
+# a layout tool that times gates otherwise than sign-off does is set to its way by a script that sources views_model.tcl
+VIEWS_MODEL_SCRIPT ?= flow/views_model.tcl
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_FROM)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS_WORK)/model_%.sdc \
-		flow/views_model.tcl flow/views_liberty.tcl
-	$(call view_session,model_$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/model_$*.sdc,model)
+		flow/views_model.tcl $(VIEWS_MODEL_SCRIPT) flow/views_liberty.tcl
+	$(call view_session,model_$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/model_$*.sdc,model,$(VIEWS_MODEL_SCRIPT))
 
 # read-back, each view in a fresh session
 $(VIEWS_WORK)/read_abstract_%.rpt: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).v flow/views_read_abstract.tcl
