@@ -30,6 +30,9 @@ endef
 # inputs, untimed in func where scan_in is a false path; the script's own FAIL lines decide
 MEASURE = laypnr -exit -no_splash -threads $(THREADS)
 
+# timing models of the hand-off views, through the hook that sets the layout tool's timing as sign-off's
+VIEWS_MODEL_SCRIPT = tools/hooks/views_model.tcl
+
 # constraint check of the placed design in one mode, whose findings flow/check.tcl lists
 # an optional constraint file and name stand in for the mode's own, for the check's bad case
 define check_mode
