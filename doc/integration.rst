@@ -166,11 +166,25 @@ every pin to a port of the same name and compares each port's worst
 setup and hold slack with flat timing of the netlist and SPEF, both with
 the model's constraints (the func constraints without the driving cell).
 A view may read at most 1 ps more slack than the flat netlist and at most
-27 ps less. On the delivered layout of ``release_2`` the 836 port slacks
-of every corner are within those bounds. The view is pessimistic by up
-to 4.4 ps on the stream ports and up to 16.9 ps on the APB hold checks
-at SS (11.9 at TT, 8.7 at FF), and optimistic by no more than 0.2 ps
-(``runs/release_2.rst``).
+27 ps less. The layout tool, which writes the models, can time the inputs
+of a gate that share a net as switching together, while sign-off's timer
+takes them one at a time, and the models are written with the layout tool
+set to sign-off's way (``tools/README.rst``). On the delivered layout of
+``release_2`` the 836 port slacks of every corner then agree with flat
+timing to within 0.7 ps less and 0.2 ps more in the view
+(``runs/views_2.rst``).
+
+The views of release 1.0 were written with the layout tool's own reading
+and read up to 16.9 ps less hold slack than flat timing on the APB write
+data (``apb_pwdata[2]`` at SS, 11.9 ps at TT and 8.7 ps at FF), and up
+to 5.6 ps less elsewhere. The worst hold path of ``apb_pwdata[2]`` ends
+at ``u_regs.secret[226]`` through an AO32 whose A2 and A3 are on one net,
+and a falling edge on both inputs at once passes it 16.8 ps sooner at SS
+than on one. A top that still uses those views therefore reads the APB
+inputs' hold up to that much short. It needs no change for it, because
+the worst APB input hold slack is 41.3 ps at SS and 15.5 ps at FF under
+the model's constraints, and a top that wants the sign-off figure times
+that interface flat or takes the views of a later build.
 
 A top that uses the views should note two things. The clock-to-output
 arcs carry no derate, so the top applies the block's 5% OCV derate to
