@@ -179,6 +179,7 @@ ci-layout:
 
 # clock tree, routing, ECO, final views and GDS
 include flow/backend.mk
+include tests/reach/reach.mk
 
 # leakage recovery on the closed layout
 include flow/leakage.mk
