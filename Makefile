@@ -206,6 +206,7 @@ grade-signoff: $(B)/final/$(TOP).gds
 		$(MAKE) $(FINAL_CHECKS) $$check || status=1; \
 	done; \
 	$(MAKE) leakage-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) near-limit || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

@@ -90,3 +90,17 @@ worst-paths: $(PATHS_FROM)/$(TOP).def
 	done
 	python3 scripts/path_table.py $(PATHS_FROM)/paths/SS.setup --count 10 | tee $(PATHS_FROM)/paths/setup_SS.txt
 	python3 scripts/path_table.py $(PATHS_FROM)/paths/FF.hold --count 5 | tee $(PATHS_FROM)/paths/hold_FF.txt
+
+# setup ends within NEAR_LIMIT_PS of their limit at SS in func, on the closed layout and after the leakage ECO,
+# each on its own sign-off run's parasitics, so that the margin that the ECO spends stands beside the leakage it saves
+NEAR_LIMIT_PS = 10
+.PHONY: near-limit
+near-limit: $(B)/final/$(TOP).def $(B)/leakage/$(TOP).def
+	mkdir -p $(B)/checks/near_limit
+	for pair in final:full leakage:leakage; do \
+		layout=$${pair%%:*}; run=$${pair##*:}; \
+		PATHS_LAYOUT=$(B)/$$layout PATHS_SPEF=$(B)/signoff/$$run/parasitics/SS.spef NEAR_LIMIT_PS=$(NEAR_LIMIT_PS) \
+			PATHS_FILE=$(B)/checks/near_limit/$$layout $(MEASURE) -log $(B)/checks/near_limit/$$layout.log \
+			scripts/near_limit.tcl > /dev/null || { tail -20 $(B)/checks/near_limit/$$layout.log; exit 1; }; \
+		echo "$$layout: $$(cat $(B)/checks/near_limit/$$layout)"; \
+	done
