@@ -106,7 +106,13 @@ $(B)/place/$(TOP).png: $(B)/place/$(TOP).def flow/picture.tcl
 equivalence: $(B)/place/$(TOP).def
 	$(call equivalence,$(B)/place/$(TOP).v)
 
-ci-flow: place constrained constrained-bad early equivalence
+# the product grade's synthesized netlist is byte for byte that of release 1.0 (commit 01ec68d)
+.PHONY: release-netlist
+release-netlist: build/synth/$(TOP).v
+	sha256sum -c tests/cases/release_1.0_netlist.sha256
+
+# the bad cases of the constraint check and the netlist hash run on the product grade, whose registers they name
+ci-flow: place constrained early equivalence $(if $(GRADE),,constrained-bad release-netlist)
 
 # verification
 UNIT_BENCHES = aes_lane ghash keysched framer framer_fast regs context
@@ -183,6 +189,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) ci-flow checks-ci
+	$(MAKE) GRADE=1250 THREADS=$(THREADS_1250) ci-flow
 
 # clock tree, routing, ECO, final views and GDS
 include flow/backend.mk

@@ -10,7 +10,7 @@ reviewer given only the requirements, the specification, the integration
 notes and the floorplan and grid scripts, which added C1 and C2. C3 came
 from the congestion report of the first full route of that floorplan.
 The plan's 1.25 GHz speed grade was reviewed in the same way, with its
-limits and the records of release 1.0, which added G1.
+limits and the records of release 1.0, which added G1 to G4.
 Each row gives the failing case, its severity, the fix and what covers
 it. Bench runs are named as in ``tb/README.rst``.
 
@@ -127,4 +127,32 @@ G1     high      At 800 ps the neighbours keep 366 ps of     With ``READY_SLICE`
                  914 ps is about -106 ps at 800 ps.          registers in the speed grade's synthesis
                                                              against 312 in the product grade's. The
                                                              product grade keeps its structure.
+G2     medium    The path from ``rst_n`` into the stream     The speed grade's ``func`` constraints      the speed grade's setup check on ``rst_n``
+                 handshakes took 856 ps of its 914 ps bound  keep the bound at one core period (800      at SS in its sign-off run; the ``rst_n``
+                 in release 1.0, about 300 um from the west  ps), since a handshake must close in the    row of the class table in
+                 edge, and is about -88 ps under an 800 ps   cycle in which the reset asserts. The path  ``runs/first_trial_1250.rst``
+                 bound with the pins kept.                   met without a change of the layout
+                                                             scripts: +83.4 ps after the ECO of run
+                                                             ``trial_1250_1``.
+G3     medium    The SHA-256 round (about -74 ps at 800 ps)  The first trial read each loop's            class table of
+                 and the GHASH reduction (about -52 ps) are  thresholds. The GHASH reduction is mostly   ``runs/first_trial_1250.rst``; the speed
+                 one-cycle loops of cell delay with under 9  RVT (10 RVT, 2 LVT, 1 SLVT) and keeps       grade's setup check at SS
+                 ps of wire, which placement and the clock   threshold choice. The SHA-256 round is
+                 tree cannot help.                           mostly LVT and SLVT (3, 9, 8), so the plan
+                                                             gives it an RTL change. A round over two
+                                                             cycles was built and took the update to
+                                                             1,346 cycles, but the locked bench's
+                                                             ``update`` and ``flows`` runs then hit
+                                                             their watchdogs, so it was not taken. Both
+                                                             loops met at 800 ps by threshold choice,
+                                                             +27.6 and +42.8 ps after the ECO of
+                                                             ``trial_1250_1``. The interleaved round of
+                                                             two compressions is still open.
+G4     medium    An RTL change for the speed grade would     Every RTL change for the speed grade sits   the product grade's synthesized netlist,
+                 move the product grade's                    behind a parameter whose default builds     byte for byte that of release 1.0; its
+                 ``update_cycles``, netlist, layouts and     the release 1.0 structure. The top's        record check in the release run
+                 views, although release 1.0 was delivered   ``FAST`` takes its value from the macro
+                 as an ECO on a frozen RTL.                  ``KTX_GRADE_1250``, which only
+                                                             ``design_1250.json`` and ``GRADE=1250``
+                                                             set.
 =====  ========  ==========================================  ==========================================  ==========================================

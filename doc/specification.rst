@@ -150,6 +150,30 @@ overlap the next record's encryption through the ciphertext buffer.
 The number of lanes is the parameter ``LANES`` (2 or 3). The first
 synthesis settled it at 2 (``runs/``).
 
+Speed grade
+~~~~~~~~~~~
+
+A second grade of the same block runs ``clk`` at 1.25 GHz (800 ps,
+eight times the 156.25 MHz reference) in the same outline and with the
+same pins, so that either grade fits the same slot. It takes the same
+number of cycles for every operation, so a full-size record gives
+
+    131,072 bits / (5,130 x 800 ps) = 31,938 Mb/s,
+
+against the speed grade's goal of 31,930 Mb/s. The key update takes the
+same 698 cycles. ``pclk`` stays at 10 ns, which is 12.5 core cycles in
+place of 10.9, so a command from the APB side takes more core cycles to
+cross.
+
+The speed grade is built from ``design_1250.json``, which defines the
+macro ``KTX_GRADE_1250`` and so sets ``FAST`` to 1, with the functional
+constraints ``constraints/func_1250.sdc``. The streams keep 366 ps of
+the cycle outside the block, which leaves 407 ps for a stream path less
+setup. The only structure that differs is the output stage of
+``READY_SLICE``. The SHA-256 round, the GHASH reduction and the AES
+rounds are the product grade's, closed at 800 ps by the choice of
+threshold voltage.
+
 Key schedule
 ~~~~~~~~~~~~
 
@@ -381,7 +405,8 @@ will see a gap in the sequence or data it cannot use.
 Clocks and resets
 -----------------
 
-``clk`` (914.285 ps) and ``pclk`` (10 ns) are unrelated. Commands cross
+``clk`` (914.285 ps, or 800 ps in the speed grade) and ``pclk`` (10 ns)
+are unrelated. Commands cross
 from ``pclk`` to ``clk`` and completion events, credits and the error
 mirror cross the other way, each by a four-phase request and acknowledge
 through two-stage synchronizers, one transfer at a time, with the data
