@@ -12,6 +12,7 @@ B = build/1250
 CONFIG = ktx_1250
 FUNC_SDC = constraints/func_1250.sdc
 RTL_DEFINES = KTX_GRADE_1250
+export FLOORPLAN_PINS = tests/cases/release_1.0_pins.txt
 else ifeq ($(GRADE),)
 B = build
 CONFIG = ktx
@@ -52,7 +53,7 @@ $(B)/stamps/synth: $(B)/lib/done FORCE
 	$(call stamp,$(RTL) rtl/files.f $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(B)/lib/done)
 
 $(B)/stamps/floorplan: $(B)/synth/$(TOP).v FORCE
-	$(call stamp,$(B)/synth/$(TOP).v $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl tools/tools.mk)
+	$(call stamp,$(B)/synth/$(TOP).v $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl tools/tools.mk $(FLOORPLAN_PINS))
 
 $(B)/stamps/place: $(B)/floorplan/$(TOP).def FORCE
 	$(call stamp,$(B)/floorplan/$(TOP).def $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl tools/tools.mk)
@@ -177,7 +178,7 @@ function:
 
 checks-ci: place
 	$(MAKE) check-floorplan check-vt-mix check-chains check-reset-x check-scan
-	$(MAKE) check-floorplan-bad check-vt-mix-bad check-vt-mix-rvt-bad check-chains-bad check-reset-x-bad check-scan-bad
+	$(MAKE) check-floorplan-bad check-pins-bad check-vt-mix-bad check-vt-mix-rvt-bad check-chains-bad check-reset-x-bad check-scan-bad
 
 # the function checks and the layout checks run side by side, each at $(THREADS) threads
 .PHONY: ci-function ci-layout

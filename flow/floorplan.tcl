@@ -180,8 +180,22 @@ proc ports_matching {patterns} {
     return $names
 }
 
-set_io_pin_constraint -pin_names [ports_matching {apb_* irq clk rst_n pclk presetn test_mode scan_*}] \
-    -region left:$margin-[expr {$height - $margin}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# a second grade takes the west pins from the table of the released layout, since the pin placer follows
+# the netlist and would give that grade another pin order
+set west_pins [ports_matching {apb_* irq clk rst_n pclk presetn test_mode scan_*}]
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+    set table [open $::env(FLOORPLAN_PINS)]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign $line name direction layers x y
+        if {$name in $west_pins} {
+            place_pin -pin_name $name -layer $layers -location [list $x $y] -force_to_die_boundary
+        }
+    }
+    close $table
+} else {
+    set_io_pin_constraint -pin_names $west_pins -region left:$margin-[expr {$height - $margin}]
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 save floorplan

@@ -137,8 +137,13 @@ def main():
     parser.add_argument("--centre-tolerance", type=float, default=2.0, help="macro off the core's middle in um")
     parser.add_argument("--chains", help="chain list, one 'chain instance' line per flop in shift order")
     parser.add_argument("--require-chains", action="store_true", help="fail when no chains are given")
+    parser.add_argument("--pins", help="pin table that the die and every signal pin must match, as --write-pins gives")
+    parser.add_argument("--write-pins", help="write the die and the signal pins of the DEF as a table, and check nothing")
     args = parser.parse_args()
 
+    if args.write_pins:
+        write_pins(args.def_file, args.write_pins)
+        return
     try:
         failures, summary = check(args)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
@@ -341,10 +346,52 @@ def check(args):
     else:
         chain_text = "chains not present, not checked"
 
+    if args.pins:
+        failures.extend(compare_pins(layout, args.pins))
+        chain_text += f", pins as {args.pins}"
+
     summary = (f"die {width:.2f} x {height:.2f} um, utilization {utilization:.2f}% (placed {placed_utilization:.2f}%), {len(layout.pins)} pins, "
                f"{len(boxes)} macros, {len(layout.components) - len(blocks)} cells clear of halos, "
                f"layers {lowest} to {highest}, {chain_text}")
     return failures, summary
+
+
+def pin_rows(layout):
+    rows = {"die": " ".join(f"{value:.3f}" for value in layout.die)}
+    for name, pin in sorted(layout.pins.items()):
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        place = "unplaced" if pin["place"] is None else f"{pin['place'][0]:.3f} {pin['place'][1]:.3f}"
+        rows[name] = f"{pin['direction']} {','.join(pin['layers'])} {place}"
+    return rows
+
+
+def write_pins(def_file, output):
+    with open(output, "w") as handle:
+        handle.write(f"# die and signal pins of {def_file}, written by scripts/check_floorplan.py --write-pins\n")
+        for name, row in pin_rows(read_def(def_file)).items():
+            handle.write(f"{name} {row}\n")
+
+
+def compare_pins(layout, table):
+    expected = {}
+    with open(table) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, row = line.rstrip("\n").split(" ", 1)
+                expected[name] = row
+    if "die" not in expected:
+        raise CheckError(f"{table} has no die row")
+    found = pin_rows(layout)
+    failures = []
+    for name in sorted(set(expected) | set(found)):
+        if name not in found:
+            failures.append(f"pin {name} of {table} is missing")
+        elif name not in expected:
+            failures.append(f"pin {name} is not in {table}")
+        elif found[name] != expected[name]:
+            failures.append(f"{name} is {found[name]}, expected {expected[name]} as in {table}")
+    return failures
 
 
 def check_chains(chains, graph, layout):

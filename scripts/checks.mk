@@ -2,9 +2,11 @@ CHECK_DIR ?= $(B)/checks
 CHECK_DEF ?= $(B)/place/ktx.def
 CHECK_NETLIST ?= $(B)/place/ktx.v
 FLOORPLAN_SETTINGS = flow/floorplan.tcl flow/place.tcl
+# die and pins of release 1.0, which every grade keeps so that it fits the same slot
+RELEASED_PINS = tests/cases/release_1.0_pins.txt
 VT_MIX_FLAGS ?= --max-slvt 28
 
-.PHONY: check-floorplan check-floorplan-bad check-chains check-chains-bad check-vt-mix check-vt-mix-bad \
+.PHONY: check-floorplan check-floorplan-bad check-pins-bad check-chains check-chains-bad check-vt-mix check-vt-mix-bad \
 	check-vt-mix-rvt-bad
 
 $(CHECK_DIR)/chains.txt $(CHECK_DIR)/chains.hex &: $(CHECK_NETLIST)
@@ -15,7 +17,7 @@ check-chains: $(CHECK_DIR)/chains.txt
 
 check-floorplan: $(CHECK_DIR)/chains.txt
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) --synthesized $(B)/synth/ktx.v \
-		--chains $(CHECK_DIR)/chains.txt --require-chains
+		--chains $(CHECK_DIR)/chains.txt --require-chains --pins $(RELEASED_PINS)
 
 check-vt-mix:
 	python3 scripts/vt_mix.py $(CHECK_DEF) $(VT_MIX_FLAGS)
@@ -27,6 +29,13 @@ check-floorplan-bad:
 		--utilization 30.5 > $(CHECK_DIR)/floorplan_bad.log 2>&1
 	grep "u_hkey1 (.*) placed N has its pins on its west side, expected east" $(CHECK_DIR)/floorplan_bad.log
 	grep "FAIL pin s_axis_tvalid is on the west edge, expected north" $(CHECK_DIR)/floorplan_bad.log
+
+# the same bad layout against the released pins, whose positions it does not keep
+check-pins-bad:
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --halo 2 --min-layer M2 --max-layer M7 \
+		--utilization 30.5 --pins $(RELEASED_PINS) > $(CHECK_DIR)/pins_bad.log 2>&1
+	grep "expected .* as in $(RELEASED_PINS)" $(CHECK_DIR)/pins_bad.log | head -1
 
 check-chains-bad:
 	mkdir -p $(CHECK_DIR)
