@@ -10,7 +10,11 @@ reviewer given only the requirements, the specification, the integration
 notes and the floorplan and grid scripts, which added C1 and C2. C3 came
 from the congestion report of the first full route of that floorplan.
 The plan's 1.25 GHz speed grade was reviewed in the same way, with its
-limits and the records of release 1.0, which added G1 to G4.
+limits and the records of release 1.0, which added G1 to G4. The
+speed grade's output stage was then reviewed by a reviewer given only
+the requirements, the specification and the change, who worked its
+cases by hand and in a simulation of the unit against the product
+structure, which added O1 to O6.
 Each row gives the failing case, its severity, the fix and what covers
 it. Bench runs are named as in ``tb/README.rst``.
 
@@ -155,4 +159,31 @@ G4     medium    An RTL change for the speed grade would     Every RTL change fo
                  as an ECO on a frozen RTL.                  ``KTX_GRADE_1250``, which only
                                                              ``design_1250.json`` and ``GRADE=1250``
                                                              set.
+O1     medium    The ten read pointer copies of the output   No change. Synthesis keeps every register   count of ``u_framer.u_out.slice.read_ptr``
+                 stage are equal registers, which a          as written, and the speed grade's netlist   registers in the speed grade's synthesized
+                 synthesis that merges equal registers       holds the ten copies.                       netlist
+                 would join into one flop driving all 155
+                 selects.
+O2     low       The specification said both output          The specification now says that             unit bench ``framer_fast`` (beats and
+                 structures behave the same at the ports     ``m_axis_tvalid`` is the same in every      ``tvalid`` against the product
+                 cycle for cycle, but while                  cycle and the beat whenever it is high,     structure's)
+                 ``m_axis_tvalid`` is low the payload        and that the payload is not defined while
+                 differs (26,133 idle cycles of one random   ``m_axis_tvalid`` is low.
+                 run).
+O3     low       The specification said a beat is on the     Wording corrected in the output stage's     unit bench ``framer_fast`` (stall
+                 port in the cycle after it is emitted,      description.                                patterns)
+                 which holds only when the stage is empty
+                 or the beat ahead is taken.
+O4     low       The record stream outputs are no longer     The timing budget now gives the output      the port budgets of the speed grade's
+                 flop outputs in the speed grade, and only   path through the select and the             sign-off
+                 the input side of the 407 ps was derived.   multiplexer.
+O5     low       With ``READY_SLICE`` = 1 the product        No change, since moving them into the       the product grade's netlist hash against
+                 structure's four skid registers stay        product branch would rename the product     release 1.0
+                 declared with no driver or reader, so a     grade's registers. Synthesis removes them.
+                 lint run with every warning fails.
+O6     low       A comment in the output stage said the      The comment now names the sideband alone.   reading
+                 port is never unknown, but the entries'
+                 data are not reset, so ``m_axis_tdata`` is
+                 unknown until the first beat while
+                 ``m_axis_tvalid`` is low.
 =====  ========  ==========================================  ==========================================  ==========================================

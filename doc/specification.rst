@@ -95,9 +95,10 @@ The output aligner emits a beat only while the output stage has room for
 it. The stage holds two beats and takes one from the port in every cycle
 in which ``m_axis_tvalid`` and ``m_axis_tready`` are high, so a stream
 with ``m_axis_tready`` held high passes one beat per cycle. A beat is on
-the port in the cycle after it is emitted, and it holds there with its
-``tlast``, ``tkeep`` and ``tuser`` until it is taken. While the core is
-in reset the stage is empty.
+the port in the cycle after it is emitted when the stage is empty or the
+beat ahead of it is taken in that cycle, and otherwise right after that
+beat. It holds there with its ``tlast``, ``tkeep`` and ``tuser`` until it
+is taken. While the core is in reset the stage is empty.
 
 The parameter ``READY_SLICE`` selects the structure. With 0, the product
 grade, the port registers and a skid register behind them hold the two
@@ -108,8 +109,11 @@ port bits) select the entry on the port through one multiplexer.
 ``m_axis_tready`` then reaches only the read pointers and the two fill
 flags, through a few gates, because the 800 ps period leaves about 407
 ps from the pin after the neighbour's 366 ps. Both structures give the
-same behaviour at the ports, cycle for cycle, so the speed grade adds no
-latency.
+same ``m_axis_tvalid`` in every cycle and the same beat whenever it is
+high, so the speed grade adds no latency. While ``m_axis_tvalid`` is low
+the payload is not defined, and the two structures show different
+values there. Synthesis keeps the ten read pointer copies, because every
+register is kept as written.
 
 =================  =======  ======================  ==========================================
 parameter          default  module                  effect
@@ -560,7 +564,12 @@ logic and wire                           745
 The scan flop takes about 125 ps in RVT. The stream ports have 366 ps
 outside the block, which leaves about 480 ps from a port to the first
 flop and from the last flop to a port, so the stream ports are
-registered. The macro read (218 ps, derated by 10% for its typical-only
+registered. At 800 ps the speed grade leaves 407 ps before the derate
+on each side. Its record stream outputs then come from the output
+stage's two entries through one 2:1 multiplexer, whose select is one of
+ten read pointer copies with 16 loads each, so an output path is a
+clock to output, one select net, the multiplexer and the wire to the
+south edge. The macro read (218 ps, derated by 10% for its typical-only
 view) goes straight to a register. Hold is met at the fast corner with 8
 ps of uncertainty and the macros' 50 ps hold requirement on their inputs.
 

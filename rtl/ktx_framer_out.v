@@ -138,8 +138,8 @@ module ktx_framer_out #(
   // stream registers
   generate
     if (READY_SLICE) begin : slice
-      // the entries load on emit alone, so m_axis_tready reaches only the read pointers and the fill
-      // flags. One read pointer per 16 port bits keeps the select off a high-fanout net ahead of the port.
+      // entries load on emit alone, so m_axis_tready reaches only the read pointers and fill flags
+      // one read pointer per 16 port bits keeps each select net small ahead of the ports
       localparam WIDTH = 155;
       localparam COPIES = (WIDTH + 15) / 16;
 
@@ -174,7 +174,7 @@ module ktx_framer_out #(
           entry_data[write_ptr] <= beat_data;
       end
 
-      // sideband is reset and loaded only with a beat, so the port is never unknown
+      // sideband is reset and loaded only with a beat, so it is never unknown
       always @(posedge clk) begin
         if (!rst_n) begin
           entry_side[0] <= 27'd0;
