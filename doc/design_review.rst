@@ -164,9 +164,9 @@ O1     medium    The ten read pointer copies of the output   No change. Synthesi
                  synthesis that merges equal registers       holds the ten copies.                       netlist
                  would join into one flop driving all 155
                  selects.
-O2     low       The specification said both output          The specification now says that             unit bench ``framer_fast`` (beats and
-                 structures behave the same at the ports     ``m_axis_tvalid`` is the same in every      ``tvalid`` against the product
-                 cycle for cycle, but while                  cycle and the beat whenever it is high,     structure's)
+O2     low       The specification said both output          The specification now says that             unit bench ``framer_fast`` (every beat
+                 structures behave the same at the ports     ``m_axis_tvalid`` is the same in every      against the model, a waiting beat held
+                 cycle for cycle, but while                  cycle and the beat whenever it is high,     unchanged)
                  ``m_axis_tvalid`` is low the payload        and that the payload is not defined while
                  differs (26,133 idle cycles of one random   ``m_axis_tvalid`` is low.
                  run).
