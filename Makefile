@@ -204,7 +204,8 @@ include flow/leakage.mk
 # every check runs, and any miss fails the target; the command writes its figures to runs/signoff.csv
 # one sign-off run at a time on the machine, since two of them with the other grade's timing sessions ran out of memory
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_LOCK = flock build/.signoff.lock
+SIGNOFF_LOCK_FILE ?= build/.signoff.lock
+SIGNOFF_LOCK = flock $(SIGNOFF_LOCK_FILE)
 FINAL_CHECKS = CHECK_DIR=$(B)/checks/final CHECK_DEF=$(B)/final/$(TOP).def CHECK_NETLIST=$(B)/final/$(TOP).v
 .PHONY: grade-signoff
 grade-signoff: $(B)/final/$(TOP).gds
