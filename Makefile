@@ -125,7 +125,8 @@ model:
 
 # the key schedule loads nothing while its clock gate is closed, from a start of zeros; the status
 # mirror crossing is the same at its ports without the acknowledge's reset, its covers are reached,
-# and a core reset that spans one pclk edge breaks that equality (outside CI)
+# and a core reset that spans one pclk edge breaks that equality; both output stages give the same
+# ports after a reset, their covers are reached, and read pointers stepping on emit break that (outside CI)
 proof:
 	mkdir -p $(B)/proof
 	sby -f -d $(B)/proof/keysched_idle tests/formal/keysched_idle.sby > $(B)/proof/keysched_idle.log 2>&1 \
@@ -139,6 +140,14 @@ proof:
 	grep "DONE (PASS" $(B)/proof/handshake_reset_reach.log
 	! sby -f -d $(B)/proof/handshake_reset_short tests/formal/handshake_reset.sby short > $(B)/proof/handshake_reset_short.log 2>&1
 	grep "DONE (FAIL" $(B)/proof/handshake_reset_short.log
+	sby -f -d $(B)/proof/ready_slice tests/formal/ready_slice.sby prove > $(B)/proof/ready_slice.log 2>&1 \
+		|| { tail -20 $(B)/proof/ready_slice.log; exit 1; }
+	grep "DONE (PASS" $(B)/proof/ready_slice.log
+	sby -f -d $(B)/proof/ready_slice_reach tests/formal/ready_slice.sby reach > $(B)/proof/ready_slice_reach.log 2>&1 \
+		|| { tail -20 $(B)/proof/ready_slice_reach.log; exit 1; }
+	grep "DONE (PASS" $(B)/proof/ready_slice_reach.log
+	! sby -f -d $(B)/proof/ready_slice_broken tests/formal/ready_slice.sby broken > $(B)/proof/ready_slice_broken.log 2>&1
+	grep "DONE (FAIL" $(B)/proof/ready_slice_broken.log
 
 model-check:
 	python3 model/test_model.py
