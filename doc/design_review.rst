@@ -160,13 +160,13 @@ G4     medium    An RTL change for the speed grade would     Every RTL change fo
                                                              ``design_1250.json`` and ``GRADE=1250``
                                                              set.
 O1     medium    The ten read pointer copies of the output   No change. Synthesis keeps every register   count of ``u_framer.u_out.slice.read_ptr``
-                 stage are equal registers, which a          as written, and the speed grade's netlist   registers in the speed grade's synthesized
-                 synthesis that merges equal registers       holds the ten copies.                       netlist
+                 stage are equal registers, which a          as written, and the speed grade's netlist   registers in the speed grade's netlist;
+                 synthesis that merges equal registers       holds the ten copies.                       proof ``ready_slice`` (copies equal)
                  would join into one flop driving all 155
                  selects.
-O2     low       The specification said both output          The specification now says that             unit bench ``framer_fast`` (every beat
-                 structures behave the same at the ports     ``m_axis_tvalid`` is the same in every      against the model, a waiting beat held
-                 cycle for cycle, but while                  cycle and the beat whenever it is high,     unchanged)
+O2     low       The specification said both output          The specification now says that             proof ``ready_slice`` in ``make proof``
+                 structures behave the same at the ports     ``m_axis_tvalid`` is the same in every      (``tvalid`` in every cycle, the beat while
+                 cycle for cycle, but while                  cycle and the beat whenever it is high,     it is high); unit bench ``framer_fast``
                  ``m_axis_tvalid`` is low the payload        and that the payload is not defined while
                  differs (26,133 idle cycles of one random   ``m_axis_tvalid`` is low.
                  run).
