@@ -1,7 +1,3 @@
-include tools/tools.mk
-include tools/checks.mk
-include scripts/checks.mk
-
 TOP = ktx
 
 # the grade: the product grade at 1.09375 GHz by default, or GRADE=1250 for the speed grade at 1.25 GHz,
@@ -24,6 +20,11 @@ endif
 export BUILD = $(B)
 export FUNC_SDC
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+
+include tools/tools.mk
+include tools/checks.mk
+include scripts/checks.mk
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM = $(FLOW_HOME)/platforms/asap7
