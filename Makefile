@@ -9,6 +9,7 @@ CONFIG = ktx_1250
 FUNC_SDC = constraints/func_1250.sdc
 RTL_DEFINES = KTX_GRADE_1250
 export FLOORPLAN_PINS = tests/cases/release_1.0_pins.txt
+export KEEP_BUFFERS = 1
 else ifeq ($(GRADE),)
 B = build
 CONFIG = ktx

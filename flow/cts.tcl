@@ -145,7 +145,7 @@ read_sdc $::func_sdc
 # timing repair
 # hold is repaired to 10 ps past its checks, which hold the macros' 50 ps and the 8 ps of uncertainty already,
 # so that routing and extraction can take some of it back
-repair_timing -setup -repair_tns 100
+repair_timing -setup {*}$::setup_repair -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 estimate_parasitics -placement

@@ -121,7 +121,7 @@ if {$near_limit} {
 }
 read_sdc -mode func $::func_sdc
 if {$setup} {
-    repair_timing -setup -repair_tns 100 -skip_pin_swap
+    repair_timing -setup {*}$::setup_repair -repair_tns 100 -skip_pin_swap
 }
 if {$hold} {
     repair_timing -hold -hold_margin 5

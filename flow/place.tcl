@@ -21,7 +21,7 @@ buffer_ports
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::func_sdc
-repair_timing -setup -repair_tns 100
+repair_timing -setup {*}$::setup_repair -repair_tns 100
 detailed_placement
 optimize_mirroring
 

@@ -64,7 +64,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::func_sdc
-repair_timing -setup -repair_tns 100
+repair_timing -setup {*}$::setup_repair -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build/route/congestion_repaired.rpt

@@ -30,6 +30,10 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $libs/fakeram_256x128.lib
 read_liberty $libs/fakeram7_256x256.lib
 
+# a grade may keep every buffer in setup repair: at 800 ps the repair at placement took out the input buffer of
+# apb_pwdata[13], and sign-off wants a buffer between each port and the logic
+set setup_repair [expr {[info exists ::env(KEEP_BUFFERS)] && $::env(KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
+
 # kept out of repair
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*}
 
