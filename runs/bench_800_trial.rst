@@ -33,9 +33,10 @@ figure (``report.json``)      800 ps           914.285 ps       goal
 ============================  ===============  ===============  ==========
 
 The bench prints no ``FIGURE cycles``, so ``bench_cycles`` is not in
-either report. Throughput meets the fast grade's goal by 2.3 Mb/s,
-because 5,130 cycles a full-size record at 800 ps give exactly
-31,932 Mb/s. The goal leaves no room for a single lost cycle per record.
+either report. Throughput meets the fast grade's goal by 2.3 Mb/s. The
+bound for 5,130 cycles a full-size record at 800 ps is 31,938 Mb/s, so
+the goal allows about 9 lost cycles over the seven records of the
+window, and the run measures 31,932.3.
 
 The reach of each case was then measured with ``make bench-reach``
 (``GRADE=1250`` for 800 ps) on commit ``be64cae``, which adds only the
