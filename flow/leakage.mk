@@ -27,7 +27,7 @@ LEAKAGE_CHECKS = CHECK_DIR=$(B)/checks/leakage CHECK_DEF=$(B)/leakage/$(TOP).def
 	CHECK_NETLIST=$(B)/leakage/$(TOP).v VT_MIX_FLAGS="--max-slvt 28 --min-rvt 30" CLOCK_LAYOUT=leakage
 leakage-signoff: $(B)/leakage/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(CONFIG)_leakage.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/leakage -j $(THREADS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/$(CONFIG)_leakage.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/leakage -j $(THREADS) || status=1; \
 	for check in check-floorplan check-vt-mix check-chains check-reset-x-netlist check-scan clocks; do \
 		$(MAKE) $(LEAKAGE_CHECKS) $$check || status=1; \
 	done; \
