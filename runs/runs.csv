@@ -16,3 +16,9 @@ route_7,a15cb9a,route,42.1,0,10.3,0,0,24369
 leakage_2,a15cb9a,leakage,5.2,0,11.8,0,0,24369
 route_8,01ec68d,route,42.1,0,10.3,0,0,24369
 leakage_3,01ec68d,leakage,5.2,0,11.8,0,0,24369
+trial_1250_1,8c1f19f,eco,27.9,0,9.3,,,24553
+route_1250_2,f8df246,eco,,,,,,
+route_1250_3,90adc0a,eco,33.3,0,9.9,0,0,24513
+route_9,56a7ada,route,42.1,0,10.3,0,0,24369
+route_1250_4,56a7ada,route,28.0,0,9.5,0,0,24588
+leakage_4,56a7ada,leakage,5.2,0,11.8,0,0,24369
