@@ -213,3 +213,38 @@ derated by 10% at every corner, so the models' arcs through the macros
 are estimates. The models of the test modes were not written. The
 abstract carries no antenna data, because the kit's LEF files have none
 and its sign-off has no antenna rules.
+
+Speed grade
+-----------
+
+The speed grade (``clk`` at 800 ps) has the same outline, macros, pins
+and pin positions as the product grade, so either fits the same slot.
+Its ports keep the same budgets: 366 ps outside the block on each
+stream, half the ``pclk`` period on the APB ports and ``irq``, and the
+same minimum reset lengths. The record stream outputs leave through the
+output stage's 2:1 multiplexer rather than straight from a flop, and
+``m_axis_tready`` reaches only a few registers. On the closed layout of
+``release_3`` the worst output path has 99.7 ps to spare at SS and
+``m_axis_tready`` 39.4 ps, by the layout tool on the sign-off run's
+parasitics. ``make views GRADE=1250`` writes its views to
+``build/1250/views``, with the same cell name, ``ktx``.
+
+On the delivered layout of run ``release_3`` the sign-off run gives these
+mean clock arrivals at the registers. The port budgets count from the
+register nearest that mean, as for the product grade, and the
+stand-alone constraints of ``make views GRADE=1250`` carry its early and
+late arrival.
+
+=====  =======  =======  =======
+clock  SS (ps)  TT (ps)  FF (ps)
+=====  =======  =======  =======
+clk    309.9    236.1    194.6
+pclk   137.3    104.0    85.8
+=====  =======  =======  =======
+
+In the testbench's sustained workload at 800 ps the delivered layout
+draws 72.5 mW at TT, of which 0.804 mW is leakage, and the static IR
+drop from the bump points is 1.38% (9.6 mV), with the specification's 2.86 and
+4.58 mW for each macro. These figures come from the sign-off run of
+``release_3`` and are estimates through the macros, as for the product
+grade.

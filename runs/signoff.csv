@@ -17,6 +17,42 @@ ktx,setup_slack_ns,0.042103
 ktx,synth_cells,83234
 ktx,timed_endpoints,88876
 ktx,wire_length_um,741270
+ktx_1250,bench_flood_update_cycles,696
+ktx_1250,bench_throughput_mbps,31932.3
+ktx_1250,bench_update_cycles,698
+ktx_1250,bench_workload_end_ns,39558.4
+ktx_1250,bench_workload_start_ns,10825.6
+ktx_1250,cell_area_um2,13384.4
+ktx_1250,core_area_um2,42998.2
+ktx_1250,die_area_um2,42998.2
+ktx_1250,excepted_endpoints,50404
+ktx_1250,exceptions,32
+ktx_1250,hold_slack_ns,0.009495
+ktx_1250,max_delays_ns,10.8
+ktx_1250,period_ns,0.8
+ktx_1250,power_mw,72.7726
+ktx_1250,setup_slack_ns,0.028036
+ktx_1250,synth_cells,85777
+ktx_1250,timed_endpoints,88941
+ktx_1250,wire_length_um,722295
+ktx_1250_leakage,bench_flood_update_cycles,696
+ktx_1250_leakage,bench_throughput_mbps,31932.3
+ktx_1250_leakage,bench_update_cycles,698
+ktx_1250_leakage,bench_workload_end_ns,39558.4
+ktx_1250_leakage,bench_workload_start_ns,10825.6
+ktx_1250_leakage,cell_area_um2,13384.4
+ktx_1250_leakage,core_area_um2,42998.2
+ktx_1250_leakage,die_area_um2,42998.2
+ktx_1250_leakage,excepted_endpoints,50404
+ktx_1250_leakage,exceptions,32
+ktx_1250_leakage,hold_slack_ns,0.009376
+ktx_1250_leakage,max_delays_ns,10.8
+ktx_1250_leakage,period_ns,0.8
+ktx_1250_leakage,power_mw,72.4621
+ktx_1250_leakage,setup_slack_ns,0.004965
+ktx_1250_leakage,synth_cells,85777
+ktx_1250_leakage,timed_endpoints,88941
+ktx_1250_leakage,wire_length_um,722295
 ktx_leakage,bench_flood_update_cycles,696
 ktx_leakage,bench_throughput_mbps,27940.8
 ktx_leakage,bench_update_cycles,698
