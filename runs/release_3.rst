@@ -140,7 +140,9 @@ The release bars of the speed grade's delivered layout and of both
 product configurations were not run in ``release_3``, for lack of time
 after the four recorded runs, each of which took 36 to 50 minutes with
 one at a time on the machine. The product grade's passed in
-``release_2`` on the same layouts. ``make views-compare`` was not run on
-the views of either grade from this run. CI passed on ``bceed9b`` in
-16 minutes 6 seconds at 7 threads a leg, while the sign-off runs of this
+``release_2`` on the same layouts. ``make views-compare GRADE=1250`` ran
+afterwards on the speed grade's views and passed 836 port slacks at each
+corner, the view at most 0.68 ps below flat timing. It was not run on
+the product grade's views of this run. CI passed on ``bceed9b`` in 16
+minutes 6 seconds at 7 threads a leg, while the sign-off runs of this
 run shared the machine.
