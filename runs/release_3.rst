@@ -142,7 +142,12 @@ after the four recorded runs, each of which took 36 to 50 minutes with
 one at a time on the machine. The product grade's passed in
 ``release_2`` on the same layouts. ``make views-compare GRADE=1250`` ran
 afterwards on the speed grade's views and passed 836 port slacks at each
-corner, the view at most 0.68 ps below flat timing. It was not run on
-the product grade's views of this run. CI passed on ``bceed9b`` in 16
+corner, the view at most 0.68 ps below flat timing. The same comparison
+ran later on the product grade's views of this run, by the recipes of
+``flow/views.mk`` at 4 threads a session, and passed 836 port slacks at
+SS, TT and FF, the view at most 0.67 ps below flat timing (largest
+differences: ``m_axis_tdata[116]`` at SS, -0.67 ps; ``apb_prdata[4]`` at
+FF, -0.44 ps). The APB write data's hold at FF read 25.47 ps flat and
+25.56 ps in the view. CI passed on ``bceed9b`` in 16
 minutes 6 seconds at 7 threads a leg, while the sign-off runs of this
 run shared the machine.
