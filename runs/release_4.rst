@@ -34,7 +34,9 @@ from 05:22 on.
 What repeated
 -------------
 
-Both grades came out as in ``release_3`` on commit ``56a7ada``:
+Both grades came out as in ``release_3`` on commit ``56a7ada``, and
+``runs/runs.csv`` lists the four layouts as ``route_10``,
+``route_1250_5``, ``leakage_5`` and ``leakage_1250_2``:
 
 * ``runs/signoff.csv`` came out unchanged for all four configurations.
 * The product grade's synthesized netlist has the hash of release 1.0

@@ -23,3 +23,7 @@ route_9,56a7ada,route,42.1,0,10.3,0,0,24369
 route_1250_4,56a7ada,route,28.0,0,9.5,0,0,24588
 leakage_4,56a7ada,leakage,5.2,0,11.8,0,0,24369
 leakage_1250_1,56a7ada,leakage,5.0,0,9.4,0,0,24588
+route_10,f84f656,route,42.1,0,10.3,0,0,24369
+route_1250_5,f84f656,route,28.0,0,9.5,0,0,24588
+leakage_5,f84f656,leakage,5.2,0,11.8,0,0,24369
+leakage_1250_2,f84f656,leakage,5.0,0,9.4,0,0,24588
