@@ -87,5 +87,12 @@ configuration                         cores       start (UTC)  took        resul
 ``signoff/ktx_1250_leakage.toml``     8           05:30:46     45 min      SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx_1250.toml``             14          06:15:56     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
 ``signoff/ktx_leakage.toml``          14          06:50:53     37 min      SIGNOFF PASS, 30 checks, record 20 of 20
-``signoff/ktx.toml``                  14          07:27:26     (running)
+``signoff/ktx.toml``                  14          07:27:26     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
 ====================================  ==========  ===========  ==========  ==============================================
+
+``make release`` has therefore passed on all four configurations on the
+release commit, and with ``make signoff``'s status 0 this run completes
+release 1.1 on ``f84f656``. The hand-off views of ``release_4`` were
+read back (12 of 12 in each grade) but not compared with flat timing
+again; ``make views-compare`` passed on both grades' views of
+``release_3``, whose sign-off figures this run repeats.
