@@ -17,10 +17,10 @@ step                                 start (UTC)     end (UTC)       result
 synthesis to GDS, both grades        02:26           02:31           both grades' GDS written
 ``signoff/ktx.toml --record``        02:31           03:13           SIGNOFF PASS, 28 checks, lock 3 of 3
 ``signoff/ktx_1250.toml --record``   03:13           03:59           SIGNOFF PASS, 28 checks, lock 3 of 3
-``signoff/ktx_leakage.toml           03:59           04:41           SIGNOFF PASS, 29 checks, frozen 27 of 27
---record``
-``signoff/ktx_1250_leakage.toml      04:41           05:31           SIGNOFF PASS, 29 checks, frozen 27 of 27
---record``
+``signoff/ktx_leakage.toml``         03:59           04:41           SIGNOFF PASS, 29 checks, frozen 27 of 27
+``--record``
+``signoff/ktx_1250_leakage.toml``    04:41           05:31           SIGNOFF PASS, 29 checks, frozen 27 of 27
+``--record``
 own checks, near-limit count and     (beside the     05:38           every check passed; 12 of 12 read-backs
 hand-off views of both grades        runs)                           PASS for each grade
 ===================================  ==============  ==============  =============================================
@@ -84,9 +84,9 @@ change).
 ====================================  ==========  ===========  ==========  ==============================================
 configuration                         cores       start (UTC)  took        result
 ====================================  ==========  ===========  ==========  ==============================================
-``signoff/ktx_1250_leakage.toml``     8           05:30:46     45 min      SIGNOFF PASS, 30 checks, record 20 of 20
+``signoff/ktx_1250_leakage.toml``   8           05:30:46     45 min      SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx_1250.toml``             14          06:15:56     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
-``signoff/ktx_leakage.toml``          14          06:50:53     37 min      SIGNOFF PASS, 30 checks, record 20 of 20
+``signoff/ktx_leakage.toml``        14          06:50:53     37 min      SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx.toml``                  14          07:27:26     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
 ====================================  ==========  ===========  ==========  ==============================================
 
