@@ -84,9 +84,9 @@ change).
 ====================================  ==========  ===========  ==========  ==============================================
 configuration                         cores       start (UTC)  took        result
 ====================================  ==========  ===========  ==========  ==============================================
-``signoff/ktx_1250_leakage.toml``   8           05:30:46     45 min      SIGNOFF PASS, 30 checks, record 20 of 20
+``signoff/ktx_1250_leakage.toml``     8           05:30:46     45 min      SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx_1250.toml``             14          06:15:56     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
-``signoff/ktx_leakage.toml``        14          06:50:53     37 min      SIGNOFF PASS, 30 checks, record 20 of 20
+``signoff/ktx_leakage.toml``          14          06:50:53     37 min      SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx.toml``                  14          07:27:26     35 min      SIGNOFF PASS, 29 checks, record 20 of 20
 ====================================  ==========  ===========  ==========  ==============================================
 
