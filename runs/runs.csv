@@ -33,3 +33,9 @@ leakage_6,a6b5aa4,leakage,5.03,0,10.32,0,,24598
 leakage_1250_3,ea7d3df,leakage,5.01,0,10.12,0,,24705
 rev2_1250_1,388a328,rev2,5.0,0,10.1,0,0,24705
 rev2_2,388a328,rev2,4.2,0,10.3,0,0,24598
+route_12,8ab299d,route,43.3,0,10.7,0,0,24598
+route_1250_7,8ab299d,route,42.2,0,10.0,0,0,24705
+leakage_7,8ab299d,leakage,4.25,0,10.3,0,0,24598
+leakage_1250_4,8ab299d,leakage,5.0,0,10.1,0,0,24705
+rev2_3,8ab299d,rev2,4.25,0,10.3,0,0,24598
+rev2_1250_2,8ab299d,rev2,5.0,0,10.1,0,0,24705

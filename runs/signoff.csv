@@ -40,19 +40,19 @@ ktx_1250_leakage,bench_throughput_mbps,31932.3
 ktx_1250_leakage,bench_update_cycles,698
 ktx_1250_leakage,bench_workload_end_ns,39558.4
 ktx_1250_leakage,bench_workload_start_ns,10825.6
-ktx_1250_leakage,cell_area_um2,13384.4
+ktx_1250_leakage,cell_area_um2,13500.7
 ktx_1250_leakage,core_area_um2,42998.2
 ktx_1250_leakage,die_area_um2,42998.2
 ktx_1250_leakage,excepted_endpoints,50404
 ktx_1250_leakage,exceptions,32
-ktx_1250_leakage,hold_slack_ns,0.009376
+ktx_1250_leakage,hold_slack_ns,0.010122
 ktx_1250_leakage,max_delays_ns,10.8
 ktx_1250_leakage,period_ns,0.8
-ktx_1250_leakage,power_mw,72.4621
-ktx_1250_leakage,setup_slack_ns,0.004965
+ktx_1250_leakage,power_mw,72.9519
+ktx_1250_leakage,setup_slack_ns,0.004999
 ktx_1250_leakage,synth_cells,85777
-ktx_1250_leakage,timed_endpoints,88941
-ktx_1250_leakage,wire_length_um,722295
+ktx_1250_leakage,timed_endpoints,89445
+ktx_1250_leakage,wire_length_um,725269
 ktx_1250_rev2,bench_flood_update_cycles,696
 ktx_1250_rev2,bench_throughput_mbps,31932.3
 ktx_1250_rev2,bench_update_cycles,698
@@ -76,19 +76,19 @@ ktx_leakage,bench_throughput_mbps,27940.8
 ktx_leakage,bench_update_cycles,698
 ktx_leakage,bench_workload_end_ns,44736.9
 ktx_leakage,bench_workload_start_ns,11899.4
-ktx_leakage,cell_area_um2,13165
+ktx_leakage,cell_area_um2,13393.9
 ktx_leakage,core_area_um2,42998.2
 ktx_leakage,die_area_um2,42998.2
 ktx_leakage,excepted_endpoints,50178
 ktx_leakage,exceptions,32
-ktx_leakage,hold_slack_ns,0.011792
+ktx_leakage,hold_slack_ns,0.010309
 ktx_leakage,max_delays_ns,10.9143
 ktx_leakage,period_ns,0.914285
-ktx_leakage,power_mw,63.2436
-ktx_leakage,setup_slack_ns,0.005245
+ktx_leakage,power_mw,63.7258
+ktx_leakage,setup_slack_ns,0.00425
 ktx_leakage,synth_cells,83234
-ktx_leakage,timed_endpoints,88876
-ktx_leakage,wire_length_um,741270
+ktx_leakage,timed_endpoints,89380
+ktx_leakage,wire_length_um,745709
 ktx_rev2,bench_flood_update_cycles,696
 ktx_rev2,bench_throughput_mbps,27940.8
 ktx_rev2,bench_update_cycles,698
