@@ -214,9 +214,22 @@ Part 2: the release bars
 ------------------------
 
 ``make release THREADS=14 THREADS_1250=14`` started on the same build
-at 18:09:41, once the last recorded run had written its report, one
-release run at a time (``-j`` 14 sets only the sign-off command's cores:
-the layouts were built before, and their stamps did not change). Each
-run applies the bars (nothing may be open) and compares its figures with
-``runs/signoff.csv`` as ``make signoff`` left it. The runs were still
-going when this record was written.
+at 18:09:41, once the last recorded run had written its report, and ran
+one release run at a time (``-j`` 14 sets only the sign-off command's
+cores: the layouts were built before, and their stamps did not change).
+Each run applies the bars (nothing may be open) and compares its
+figures with ``runs/signoff.csv`` as ``make signoff`` left it.
+
+=====================================  ============  ========  ============================================
+configuration                          start (UTC)   took      result
+=====================================  ============  ========  ============================================
+``signoff/ktx.toml``                   18:09:41      24 min    SIGNOFF PASS, 29 checks, record 20 of 20
+``signoff/ktx_leakage.toml``                                   not run
+``signoff/ktx_rev2.toml``                                      not run
+``signoff/ktx_1250.toml``                                      running at landing
+``signoff/ktx_1250_leakage.toml``                              not run
+``signoff/ktx_1250_rev2.toml``                                 not run
+=====================================  ============  ========  ============================================
+
+One of the six had passed when this record was written; the others
+had not ended, so release 1.2 is not complete.
