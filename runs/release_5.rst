@@ -224,12 +224,12 @@ figures with ``runs/signoff.csv`` as ``make signoff`` left it.
 configuration                          start (UTC)   took      result
 =====================================  ============  ========  ============================================
 ``signoff/ktx.toml``                   18:09:41      24 min    SIGNOFF PASS, 29 checks, record 20 of 20
-``signoff/ktx_leakage.toml``                                   not run
+``signoff/ktx_1250.toml``              18:33:56      27 min    SIGNOFF PASS, 29 checks, record 20 of 20
+``signoff/ktx_leakage.toml``                                   running at landing
 ``signoff/ktx_rev2.toml``                                      not run
-``signoff/ktx_1250.toml``                                      running at landing
 ``signoff/ktx_1250_leakage.toml``                              not run
 ``signoff/ktx_1250_rev2.toml``                                 not run
 =====================================  ============  ========  ============================================
 
-One of the six had passed when this record was written; the others
+Two of the six had passed when this record was written; the others
 had not ended, so release 1.2 is not complete.
