@@ -227,9 +227,9 @@ configuration                          start (UTC)   took      result
 ``signoff/ktx_1250.toml``              18:33:56      27 min    SIGNOFF PASS, 29 checks, record 20 of 20
 ``signoff/ktx_leakage.toml``           19:01:17      27 min    SIGNOFF PASS, 30 checks, record 20 of 20
 ``signoff/ktx_1250_leakage.toml``      19:28:41      34 min    SIGNOFF PASS, 30 checks, record 20 of 20
-``signoff/ktx_rev2.toml``                                      running at landing
-``signoff/ktx_1250_rev2.toml``                                 not run
+``signoff/ktx_rev2.toml``              20:02:35      36 min    SIGNOFF PASS, 30 checks, record 20 of 20
+``signoff/ktx_1250_rev2.toml``                                 running at landing
 =====================================  ============  ========  ============================================
 
-Four of the six had passed when this record was written; the others
+Five of the six had passed when this record was written; the others
 had not ended, so release 1.2 is not complete.
