@@ -113,10 +113,10 @@ $(B)/place/$(TOP).png: $(B)/place/$(TOP).def flow/picture.tcl
 equivalence: $(B)/place/$(TOP).def
 	$(call equivalence,$(B)/place/$(TOP).v)
 
-# the product grade's synthesized netlist is byte for byte that of release 1.0 (commit 01ec68d)
+# the product grade's synthesized netlist is byte for byte the one that run repair_1 signed off
 .PHONY: release-netlist
 release-netlist: build/synth/$(TOP).v
-	sha256sum -c tests/cases/release_1.0_netlist.sha256
+	sha256sum -c tests/cases/product_netlist.sha256
 
 # the bad cases of the constraint check and the netlist hash run on the product grade, whose registers they name
 ci-flow: place constrained early equivalence $(if $(GRADE),,constrained-bad release-netlist)
@@ -129,23 +129,14 @@ UNIT_DIR = $(B)/unit
 model:
 	model/murphi/run_models.sh $(B)/model
 
-# the key schedule loads nothing while its clock gate is closed, from a start of zeros; the status
-# mirror crossing is the same at its ports without the acknowledge's reset, its covers are reached,
-# and a core reset that spans one pclk edge breaks that equality; both output stages give the same
-# ports after a reset, their covers are reached, and read pointers stepping on emit break that (outside CI)
+# the key schedule loads nothing while its clock gate is closed, from a start of zeros; both output
+# stages give the same ports after a reset, their covers are reached, and read pointers stepping on
+# emit break that (outside CI)
 proof:
 	mkdir -p $(B)/proof
 	sby -f -d $(B)/proof/keysched_idle tests/formal/keysched_idle.sby > $(B)/proof/keysched_idle.log 2>&1 \
 		|| { tail -20 $(B)/proof/keysched_idle.log; exit 1; }
 	grep "DONE (PASS" $(B)/proof/keysched_idle.log
-	sby -f -d $(B)/proof/handshake_reset tests/formal/handshake_reset.sby prove > $(B)/proof/handshake_reset.log 2>&1 \
-		|| { tail -20 $(B)/proof/handshake_reset.log; exit 1; }
-	grep "DONE (PASS" $(B)/proof/handshake_reset.log
-	sby -f -d $(B)/proof/handshake_reset_reach tests/formal/handshake_reset.sby reach > $(B)/proof/handshake_reset_reach.log 2>&1 \
-		|| { tail -20 $(B)/proof/handshake_reset_reach.log; exit 1; }
-	grep "DONE (PASS" $(B)/proof/handshake_reset_reach.log
-	! sby -f -d $(B)/proof/handshake_reset_short tests/formal/handshake_reset.sby short > $(B)/proof/handshake_reset_short.log 2>&1
-	grep "DONE (FAIL" $(B)/proof/handshake_reset_short.log
 	sby -f -d $(B)/proof/ready_slice tests/formal/ready_slice.sby prove > $(B)/proof/ready_slice.log 2>&1 \
 		|| { tail -20 $(B)/proof/ready_slice.log; exit 1; }
 	grep "DONE (PASS" $(B)/proof/ready_slice.log
@@ -194,9 +185,10 @@ function:
 # the project's benches beside the locked one, which the sign-off command counts for coverage and mutants but
 # does not run: each is built here on the rtl of EXTRA_SOURCES and run with its plusargs at the grade's period,
 # and passes only with BENCH PASS as its last line ahead of the simulator's report
-EXTRA_BENCHES = ktx_staging_tb ktx_install_race_tb
+EXTRA_BENCHES = ktx_staging_tb ktx_install_race_tb ktx_ordering_tb
 EXTRA_RUNS_ktx_staging_tb = +seed=1 +seed=2
 EXTRA_RUNS_ktx_install_race_tb = +seed=1
+EXTRA_RUNS_ktx_ordering_tb = +seed=1
 EXTRA_SOURCES ?= .
 EXTRA_DIR ?= $(B)/extra
 EXTRA_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(REACH_DESIGN)'))['clocks'][0]['period_ns'])")

@@ -71,6 +71,11 @@ wire         ctx_req_valid;
 wire         ctx_req_ready;
 wire [7:0]   ctx_req_flow;
 wire         ctx_req_update;
+wire [65:0]  ctx_req_limit;
+wire [65:0]  limit_terms;
+wire         bad_stale;
+wire         close_valid;
+wire [7:0]   close_flow;
 wire         ctx_rsp_valid;
 wire         ctx_rsp_drop;
 wire         ctx_rsp_gen;
@@ -196,6 +201,7 @@ ktx_context u_context (
     .ctx_req_ready  (ctx_req_ready),
     .ctx_req_flow   (ctx_req_flow),
     .ctx_req_update (ctx_req_update),
+    .ctx_req_limit  (ctx_req_limit),
     .ctx_rsp_valid  (ctx_rsp_valid),
     .ctx_rsp_drop   (ctx_rsp_drop),
     .ctx_rsp_gen    (ctx_rsp_gen),
@@ -207,6 +213,10 @@ ktx_context u_context (
     .bad_valid      (bad_valid),
     .bad_ready      (bad_ready),
     .bad_flow       (bad_flow),
+    .bad_stale      (bad_stale),
+    .close_valid    (close_valid),
+    .close_flow     (close_flow),
+    .limit_terms    (limit_terms),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_flow       (job_flow),
@@ -302,6 +312,8 @@ ktx_framer #(
     .ctx_req_ready    (ctx_req_ready),
     .ctx_req_flow     (ctx_req_flow),
     .ctx_req_update   (ctx_req_update),
+    .ctx_req_limit    (ctx_req_limit),
+    .limit_terms      (limit_terms),
     .ctx_rsp_valid    (ctx_rsp_valid),
     .ctx_rsp_drop     (ctx_rsp_drop),
     .ctx_rsp_gen      (ctx_rsp_gen),
@@ -313,6 +325,9 @@ ktx_framer #(
     .bad_valid        (bad_valid),
     .bad_ready        (bad_ready),
     .bad_flow         (bad_flow),
+    .bad_stale        (bad_stale),
+    .close_valid      (close_valid),
+    .close_flow       (close_flow),
     .lane_in_valid    (lane_in_valid),
     .lane_in_ready    (lane_in_ready),
     .lane_in_key      (lane_in_key),

@@ -7,6 +7,7 @@ module ktx_context (
     output wire         ctx_req_ready,
     input  wire [7:0]   ctx_req_flow,
     input  wire         ctx_req_update,
+    input  wire [65:0]  ctx_req_limit,
     output reg          ctx_rsp_valid,
     output reg          ctx_rsp_drop,
     output reg          ctx_rsp_gen,
@@ -19,6 +20,10 @@ module ktx_context (
     input  wire         bad_valid,
     output wire         bad_ready,
     input  wire [7:0]   bad_flow,
+    input  wire         bad_stale,
+    output reg          close_valid,
+    output reg  [7:0]   close_flow,
+    output wire [65:0]  limit_terms,
 
     output reg          job_valid,
     input  wire         job_ready,
@@ -305,6 +310,10 @@ reg  [2:0]    phase;
 reg  [7:0]    op_flow;
 reg  [FW-1:0] flags_q;
 reg           update_q;
+reg  [65:0]   rec_limit_q;
+reg           rec_wait_q;
+reg           rec_sleep_q;
+reg  [7:0]    wait_flow;
 reg           hold_q;
 reg           cmd_seen_q;
 reg           cmd_active_q;
@@ -351,6 +360,11 @@ wire       take_cmd;
 wire       take_done;
 wire       take_start;
 wire       take_bad;
+wire       bad_retire;
+wire       rec_retry;
+wire       record_request;
+wire [7:0] record_flow;
+wire       rec_hold;
 wire       record_last;
 wire       done_last;
 
@@ -368,8 +382,14 @@ assign done_ok = done_valid && act_valid && act_stage == 2'd0 &&
 assign start_ok = cand_valid_q && !act_valid && !guard_q;
 assign bad_ok = bad_seen_q && !bad_active_q && !bad_started_q;
 
-assign others_first = hold_q || !ctx_req_valid;
-assign take_record = free && !hold_q && ctx_req_valid;
+// a record that found its next generation still being derived keeps its place, and starts again
+// once a flag of its flow has been written
+assign rec_retry = rec_wait_q && !rec_sleep_q;
+assign record_request = rec_wait_q ? rec_retry : ctx_req_valid;
+assign record_flow = rec_wait_q ? wait_flow : ctx_req_flow;
+
+assign others_first = hold_q || !record_request;
+assign take_record = free && !hold_q && record_request;
 assign take_cmd = free && others_first && cmd_ok;
 assign take_done = free && others_first && !cmd_ok && done_ok;
 assign take_start = free && others_first && !cmd_ok && !done_ok && start_ok;
@@ -377,9 +397,13 @@ assign take_bad = free && others_first && !cmd_ok && !done_ok && !start_ok && ba
 assign record_last = phase == PHASE_REC2;
 assign done_last = phase == PHASE_DONE2;
 
-assign ctx_req_ready = free && !hold_q;
+assign ctx_req_ready = free && !hold_q && !rec_wait_q;
 assign cmd_ready = take_cmd;
 assign bad_ready = take_bad;
+
+// a malformed record retires its flow only if no INSTALL or RETIRE of the flow has acted since the
+// record started; the framer marks such records, and the close of the cycle before is checked here
+assign bad_retire = take_bad && !bad_stale && !(close_valid && close_flow == bad_flow);
 assign done_ready = done_last;
 
 always @(posedge clk) begin
@@ -402,12 +426,32 @@ end
 
 always @(posedge clk) begin
     if (take_record) begin
-        op_flow <= ctx_req_flow;
-        update_q <= ctx_req_update;
+        op_flow <= record_flow;
     end else if (take_start) begin
         op_flow <= cand_q;
     end
     flags_q <= flags[FW*op_flow +: FW];
+end
+
+always @(posedge clk) begin
+    if (take_record && !rec_wait_q) begin
+        update_q <= ctx_req_update;
+        rec_limit_q <= ctx_req_limit;
+    end
+    if (record_last)
+        wait_flow <= op_flow;
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        rec_wait_q <= 1'b0;
+        rec_sleep_q <= 1'b0;
+    end else if (record_last) begin
+        rec_wait_q <= rec_hold;
+        rec_sleep_q <= rec_hold;
+    end else if (flag_we && flag_flow == wait_flow) begin
+        rec_sleep_q <= 1'b0;
+    end
 end
 
 // registered eligibility; records wait while another operation that no
@@ -523,11 +567,13 @@ wire          rec_overflow;
 wire          rec_queue;
 
 assign rec_valid = flags_q[F_VALID];
+assign rec_hold = rec_valid && flags_q[F_PENDING +: 2] != 2'd0 && !flags_q[F_READY];
 assign rec_switch = rec_valid && flags_q[F_PENDING +: 2] != 2'd0 && flags_q[F_READY];
 assign rec_gen = flags_q[F_LIVE] ^ rec_switch;
 assign rec_seq = ivseq_rdata[255:192];
 assign rec_seq_used = rec_switch ? 64'd0 : rec_seq;
-assign rec_limit_hit = limit_on && (rec_switch ? limit_one : rec_seq >= limit_last);
+// the limit in force when the record's first beat was taken
+assign rec_limit_hit = rec_limit_q[65] && (rec_switch ? rec_limit_q[64] : rec_seq >= rec_limit_q[63:0]);
 assign rec_left = flags_q[F_PENDING +: 2] - {1'b0, rec_switch};
 assign rec_request = update_q || rec_limit_hit && rec_left == 2'd0;
 assign rec_overflow = update_q && rec_left == 2'd3;
@@ -540,7 +586,7 @@ always @(posedge clk) begin
     if (!rst_n)
         ctx_rsp_valid <= 1'b0;
     else
-        ctx_rsp_valid <= record_last;
+        ctx_rsp_valid <= record_last && !rec_hold;
 end
 
 always @(posedge clk) begin
@@ -578,7 +624,20 @@ wire cmd_flags;
 assign cmd_install = take_cmd && cmd_install_q;
 assign cmd_flags = take_cmd && cmd_needs_idle;
 
-assign flag_we = record_last && rec_valid || done_last || cmd_flags || take_bad || take_start;
+// records of the flow that started before an INSTALL or RETIRE acted belong to the closed connection
+always @(posedge clk) begin
+    if (!rst_n)
+        close_valid <= 1'b0;
+    else
+        close_valid <= cmd_flags;
+end
+
+always @(posedge clk) begin
+    if (cmd_flags)
+        close_flow <= cmd_flow;
+end
+
+assign flag_we = record_last && rec_valid && !rec_hold || done_last || cmd_flags || bad_retire || take_start;
 assign flag_flow = record_last ? op_flow :
                    done_last ? act_flow :
                    cmd_ok ? cmd_flow :
@@ -586,16 +645,16 @@ assign flag_flow = record_last ? op_flow :
 
 // an install also clears valid, so that no record goes out on the old
 // live generation while the new keys are derived
-assign we_valid = done_last && act_kind || cmd_flags || take_bad;
+assign we_valid = done_last && act_kind || cmd_flags || bad_retire;
 assign d_valid = done_last;
 assign we_live = record_last;
 assign d_live = rec_gen;
-assign we_ready = record_last && rec_switch || done_last || cmd_flags || take_bad;
+assign we_ready = record_last && rec_switch || done_last || cmd_flags || bad_retire;
 assign d_ready = done_last;
-assign we_pending = record_last || done_last && act_kind || cmd_flags || take_bad;
+assign we_pending = record_last || done_last && act_kind || cmd_flags || bad_retire;
 assign d_pending = record_last ? (rec_left == 2'd3 ? 2'd3 : rec_left + {1'b0, rec_request}) :
                    done_last ? 2'd1 : 2'd0;
-assign we_job = record_last && rec_queue || done_last || cmd_flags || take_bad || take_start;
+assign we_job = record_last && rec_queue || done_last || cmd_flags || bad_retire || take_start;
 assign d_job = record_last || cmd_install ? JOB_QUEUED :
                take_start ? JOB_ACTIVE : JOB_NONE;
 assign we_kind = record_last && rec_queue || cmd_install;
@@ -604,7 +663,7 @@ assign set_derived = done_last && !act_kind;
 assign set_install = done_last && act_kind;
 
 // macro ports
-assign key_addr = take_record ? ctx_req_flow : act_flow;
+assign key_addr = take_record ? record_flow : act_flow;
 assign key0_en = take_record || take_done && !act_gen;
 assign key1_en = take_record || take_done && act_gen;
 assign hkey0_en = key0_en;
@@ -614,9 +673,9 @@ assign key1_we = take_done;
 assign hkey0_we = take_done;
 assign hkey1_we = take_done;
 
-assign ivseq_en = take_record || take_done || record_last && rec_valid || done_last;
+assign ivseq_en = take_record || take_done || record_last && rec_valid && !rec_hold || done_last;
 assign ivseq_we = record_last || done_last;
-assign ivseq_addr = take_record ? ctx_req_flow : record_last ? op_flow : act_flow;
+assign ivseq_addr = take_record ? record_flow : record_last ? op_flow : act_flow;
 assign ivseq_wdata = record_last ? {rec_seq_used + 64'd1, ivseq_rdata[191:0]} :
                      act_gen ? {ivseq_rdata[255:192], done_iv, ivseq_rdata[95:0]} :
                      {ivseq_rdata[255:96], done_iv};
@@ -626,8 +685,8 @@ assign secret_we = take_done || cmd_install;
 assign secret_addr = take_start ? cand_q : take_done ? act_flow : cmd_flow;
 assign secret_wdata = take_done ? done_secret : cmd_secret;
 
-// sequence limit; the compare terms settle two cycles after the command,
-// in time for the compare of any record that starts after it
+// sequence limit; the compare terms settle two cycles after the command, and each record takes
+// them with its first beat
 always @(posedge clk) begin
     if (!rst_n) begin
         limit_value <= 64'd0;
@@ -692,7 +751,7 @@ wire [15:0] ovf_next;
 
 assign clear_errors = take_cmd && cmd_clear_q;
 assign rec_drop = record_last && !rec_valid;
-assign rec_ovf = record_last && rec_valid && rec_overflow;
+assign rec_ovf = record_last && rec_valid && !rec_hold && rec_overflow;
 assign drop_increment = {1'b0, drop_valid} + {1'b0, rec_drop};
 assign drop_sum = {1'b0, err_drop_count} + {15'd0, drop_increment};
 assign drop_next = drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
@@ -740,5 +799,7 @@ always @(posedge clk) begin
         end
     end
 end
+
+assign limit_terms = {limit_on, limit_one, limit_last};
 
 endmodule

@@ -21,6 +21,8 @@ module ktx_framer #(
   input  wire                  ctx_req_ready,
   output reg  [7:0]            ctx_req_flow,
   output reg                   ctx_req_update,
+  output reg  [65:0]           ctx_req_limit,
+  input  wire [65:0]           limit_terms,
   input  wire                  ctx_rsp_valid,
   input  wire                  ctx_rsp_drop,
   input  wire                  ctx_rsp_gen,
@@ -32,6 +34,9 @@ module ktx_framer #(
   output wire                  bad_valid,
   input  wire                  bad_ready,
   output wire [7:0]            bad_flow,
+  output wire                  bad_stale,
+  input  wire                  close_valid,
+  input  wire [7:0]            close_flow,
   output wire [LANES-1:0]      lane_in_valid,
   input  wire [LANES-1:0]      lane_in_ready,
   output reg  [127:0]          lane_in_key,
@@ -78,6 +83,7 @@ module ktx_framer #(
   wire [7:0]   desc_type;
   wire [14:0]  desc_length;
   wire         desc_update;
+  wire [65:0]  desc_limit;
   wire         desc_pop;
 
   ktx_framer_in #(
@@ -92,6 +98,7 @@ module ktx_framer #(
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
+    .limit_terms(limit_terms),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_end(beat_end),
@@ -102,6 +109,7 @@ module ktx_framer #(
     .desc_type(desc_type),
     .desc_length(desc_length),
     .desc_update(desc_update),
+    .desc_limit(desc_limit),
     .desc_pop(desc_pop),
     .drop_valid(drop_valid),
     .drop_flow(drop_flow)
@@ -114,6 +122,7 @@ module ktx_framer #(
   reg [1:0]   cq_hashed;
   reg [1:0]   cq_drop;
   reg [1:0]   cq_gen;
+  reg [1:0]   cq_stale;
   reg [7:0]   cq_flow [0:1];
   reg [7:0]   cq_type [0:1];
   reg [14:0]  cq_length [0:1];
@@ -147,6 +156,7 @@ module ktx_framer #(
     if (req_load) begin
       ctx_req_flow <= desc_flow;
       ctx_req_update <= desc_update;
+      ctx_req_limit <= desc_limit;
       cq_flow[cq_alloc_ptr] <= desc_flow;
       cq_type[cq_alloc_ptr] <= desc_type;
       cq_length[cq_alloc_ptr] <= desc_length;
@@ -195,6 +205,21 @@ module ktx_framer #(
     end
   end
 
+  // a record whose context has come back has started, and an INSTALL or RETIRE of its flow acting
+  // after that closes its connection, so that its malformed report retires nothing
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cq_stale <= 2'b00;
+    end else begin
+      for (e = 0; e < 2; e = e + 1) begin
+        if (req_load && cq_alloc_ptr == e[0])
+          cq_stale[e] <= 1'b0;
+        else if (close_valid && close_flow == cq_flow[e] && (cq_ready[e] || ctx_rsp_valid && cq_fill_ptr == e[0]))
+          cq_stale[e] <= 1'b1;
+      end
+    end
+  end
+
   // record queue
   reg [3:0]  rec_valid;
   reg [3:0]  rec_xor_done;
@@ -203,6 +228,7 @@ module ktx_framer #(
   reg [3:0]  rec_drop;
   reg [3:0]  rec_gen;
   reg [3:0]  rec_bad;
+  reg [3:0]  rec_stale;
   reg [3:0]  rec_cq;
   reg [14:0] rec_length [0:3];
   reg [7:0]  rec_type [0:3];
@@ -395,6 +421,7 @@ module ktx_framer #(
     .rec_length(rec_length[xor_rec]),
     .rec_type(rec_type[xor_rec]),
     .rec_flow(rec_flow[xor_rec]),
+    .rec_stale(rec_stale[xor_rec]),
     .rec_ptr(xor_rec),
     .rec_done(xor_rec_done),
     .rec_bad(xor_rec_bad),
@@ -411,7 +438,10 @@ module ktx_framer #(
     .beat_pop(beat_pop),
     .bad_valid(bad_valid),
     .bad_flow(bad_flow),
-    .bad_ready(bad_ready)
+    .bad_stale(bad_stale),
+    .bad_ready(bad_ready),
+    .close_valid(close_valid),
+    .close_flow(close_flow)
   );
 
   ktx_framer_hash #(
@@ -516,6 +546,21 @@ module ktx_framer #(
     end
     if (xor_rec_done)
       rec_bad[xor_rec] <= xor_rec_bad;
+  end
+
+  wire head_closed = cq_stale[cq_head] || close_valid && close_flow == cq_flow[cq_head];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rec_stale <= 4'd0;
+    end else begin
+      for (e = 0; e < 4; e = e + 1) begin
+        if (rec_push && rec_write_ptr == e[1:0])
+          rec_stale[e] <= head_closed;
+        else if (close_valid && close_flow == rec_flow[e] && rec_valid[e])
+          rec_stale[e] <= 1'b1;
+      end
+    end
   end
 
   // block buffer state

@@ -10,6 +10,7 @@ module ktx_framer_in #(
   input  wire         s_axis_tlast,
   input  wire         s_axis_tvalid,
   output reg          s_axis_tready,
+  input  wire [65:0]  limit_terms,
   output wire         beat_valid,
   output wire [127:0] beat_data,
   output wire         beat_end,
@@ -20,6 +21,7 @@ module ktx_framer_in #(
   output wire [7:0]   desc_type,
   output wire [14:0]  desc_length,
   output wire         desc_update,
+  output wire [65:0]  desc_limit,
   input  wire         desc_pop,
   output reg          drop_valid,
   output reg  [7:0]   drop_flow
@@ -128,15 +130,15 @@ module ktx_framer_in #(
   );
 
   ktx_fifo #(
-    .WIDTH(32),
+    .WIDTH(98),
     .DEPTH(DESC_DEPTH)
   ) u_descs (
     .clk(clk),
     .rst_n(rst_n),
     .push(desc_push),
-    .push_data({in_user[31], user_length, in_user[15:8], in_user[7:0]}),
+    .push_data({limit_terms, in_user[31], user_length, in_user[15:8], in_user[7:0]}),
     .pop(desc_pop),
-    .head({desc_update, desc_length, desc_type, desc_flow}),
+    .head({desc_limit, desc_update, desc_length, desc_type, desc_flow}),
     .empty(desc_empty),
     .level(desc_level)
   );

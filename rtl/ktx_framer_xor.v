@@ -9,6 +9,7 @@ module ktx_framer_xor #(
   input  wire [14:0]   rec_length,
   input  wire [7:0]    rec_type,
   input  wire [7:0]    rec_flow,
+  input  wire          rec_stale,
   output reg  [1:0]    rec_ptr,
   output wire          rec_done,
   output wire          rec_bad,
@@ -25,7 +26,10 @@ module ktx_framer_xor #(
   output wire          beat_pop,
   output reg           bad_valid,
   output reg  [7:0]    bad_flow,
-  input  wire          bad_ready
+  output reg           bad_stale,
+  input  wire          bad_ready,
+  input  wire          close_valid,
+  input  wire [7:0]    close_flow
 );
 
   localparam HEAD = 2'd0;
@@ -121,6 +125,14 @@ module ktx_framer_xor #(
   always @(posedge clk) begin
     if (block_go && final_block && faulty_now)
       bad_flow <= rec_flow;
+  end
+
+  // an INSTALL or RETIRE of the flow after the record started
+  always @(posedge clk) begin
+    if (block_go && final_block && faulty_now)
+      bad_stale <= rec_stale || close_valid && close_flow == rec_flow;
+    else if (close_valid && close_flow == bad_flow)
+      bad_stale <= 1'b1;
   end
 
 endmodule

@@ -28,8 +28,9 @@ ktx_sync u_acknowledge_sync (
     .q     (acknowledge_seen)
 );
 
-assign src_ready = src_rst_n && !request && !acknowledge_seen;
-assign src_done = src_rst_n && request && acknowledge_seen;
+// the outputs come from the handshake's registers alone, which each side's reset clears at its edges
+assign src_ready = !request && !acknowledge_seen;
+assign src_done = request && acknowledge_seen;
 
 always @(posedge src_clk) begin
     if (!src_rst_n)
@@ -54,7 +55,7 @@ ktx_sync u_request_sync (
     .q     (request_seen)
 );
 
-assign dst_valid = dst_rst_n && request_seen && !acknowledge;
+assign dst_valid = request_seen && !acknowledge;
 assign dst_data = data;
 
 always @(posedge dst_clk) begin

@@ -65,14 +65,20 @@ wire apb_rst_n_clk;
 wire apb_side_rst_n;
 wire core_side_rst_n;
 
-ktx_reset_sync u_core_reset_pclk (
+// each reset reaches the other domain through two stages that assert at its edges, so that the
+// registers there which it does not reset never see it change between edges
+ktx_reset_sync #(
+    .ASYNC_ASSERT (0)
+) u_core_reset_pclk (
     .clk       (pclk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n_pclk)
 );
 
-ktx_reset_sync u_apb_reset_clk (
+ktx_reset_sync #(
+    .ASYNC_ASSERT (0)
+) u_apb_reset_clk (
     .clk       (clk),
     .arst_n    (apb_rst_n),
     .test_mode (test_mode),
@@ -183,7 +189,8 @@ assign evt_start = evt_src_valid && evt_src_ready;
 assign evt_ready = evt_src_done;
 assign credit_back = credit_dst_valid && credit_dst_data[0];
 assign lost_cleared = credit_dst_valid && credit_dst_data[1];
-assign events_held = credits + {3'd0, event_in_flight} != CREDITS;
+// an event whose transfer completes in the cycle is already in the apb queue
+assign events_held = credits + {3'd0, event_in_flight && !evt_src_done} != CREDITS;
 
 always @(posedge clk) begin
     if (!core_side_rst_n)
@@ -204,7 +211,9 @@ always @(posedge clk) begin
 end
 
 // an event still inside the crossing is sent again after an apb reset, so it
-// is not counted as lost, but a credit still on its way back is
+// is not counted as lost, but a credit still on its way back is; the apb reset
+// reaches this flop at the same edge as the credit count, which it samples
+// before the clear
 always @(posedge clk) begin
     if (!core_rst_n)
         lost_core <= 1'b0;

@@ -26,6 +26,11 @@ reg  [7:0]   drop_flow;
 reg          bad_valid;
 wire         bad_ready;
 reg  [7:0]   bad_flow;
+reg          bad_stale = 1'b0;
+wire         close_valid;
+wire [7:0]   close_flow;
+wire [65:0]  limit_terms;
+wire [65:0]  ctx_req_limit;
 wire         job_valid;
 wire         job_ready;
 wire [7:0]   job_flow;
@@ -65,6 +70,7 @@ ktx_context dut (
     .ctx_req_ready  (ctx_req_ready),
     .ctx_req_flow   (ctx_req_flow),
     .ctx_req_update (ctx_req_update),
+    .ctx_req_limit  (ctx_req_limit),
     .ctx_rsp_valid  (ctx_rsp_valid),
     .ctx_rsp_drop   (ctx_rsp_drop),
     .ctx_rsp_gen    (ctx_rsp_gen),
@@ -76,6 +82,10 @@ ktx_context dut (
     .bad_valid      (bad_valid),
     .bad_ready      (bad_ready),
     .bad_flow       (bad_flow),
+    .bad_stale      (bad_stale),
+    .close_valid    (close_valid),
+    .close_flow     (close_flow),
+    .limit_terms    (limit_terms),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_flow       (job_flow),
@@ -107,6 +117,9 @@ ktx_context dut (
     .err_ovf_count  (err_ovf_count),
     .err_ovf_flow   (err_ovf_flow)
 );
+
+// a request carries the limit terms of its first beat, which here is its acceptance
+assign ctx_req_limit = limit_terms;
 
 integer cycle = 0;
 integer records = 0;
@@ -190,6 +203,20 @@ integer      bad_taken_at;
 integer      rec_accept [$];
 reg  [7:0]   rec_flow_q [$];
 reg          rec_update_q [$];
+reg  [65:0]  rec_limit [$];
+
+// a record that found its next generation not yet derived, waiting to start again
+reg          m_wait;
+reg  [7:0]   m_wait_flow;
+reg          m_wait_update;
+reg  [65:0]  m_wait_limit;
+reg          m_hold;
+integer      holds = 0;
+
+// the connection close after an INSTALL or RETIRE, and the last SET_LIMIT
+integer      close_at;
+reg  [7:0]   close_expect;
+integer      limit_set_at;
 integer      rsp_cycle [$];
 reg          rsp_drop [$];
 reg          rsp_gen [$];
@@ -233,6 +260,11 @@ task automatic model_reset();
         rec_accept.delete();
         rec_flow_q.delete();
         rec_update_q.delete();
+        rec_limit.delete();
+        m_wait = 1'b0;
+        m_hold = 1'b0;
+        close_at = -10;
+        limit_set_at = -10;
         rsp_cycle.delete();
         rsp_drop.delete();
         rsp_gen.delete();
@@ -273,7 +305,7 @@ function automatic integer saturate(input integer count);
 endfunction
 
 // record, last cycle of its read-modify-write
-task automatic model_record(input [7:0] flow, input update);
+task automatic model_record(input [7:0] flow, input update, input [65:0] limit);
     reg         sw;
     reg         gen;
     reg  [63:0] used;
@@ -281,6 +313,15 @@ task automatic model_record(input [7:0] flow, input update);
     reg         request;
     reg  [223:0] nonce_id;
     begin
+        m_hold = m_valid[flow] && m_pending[flow] != 2'd0 && !m_ready[flow];
+        m_wait = m_hold;
+        if (m_hold)
+            holds = holds + 1;
+        if (m_hold) begin
+            m_wait_flow = flow;
+            m_wait_update = update;
+            m_wait_limit = limit;
+        end else begin
         rsp_cycle.push_back(cycle + 1);
         if (!m_valid[flow]) begin
             rsp_drop.push_back(1'b1);
@@ -308,7 +349,7 @@ task automatic model_record(input [7:0] flow, input update);
             used_nonce[nonce_id] = 1'b1;
 
             left = m_pending[flow] - {1'b0, sw};
-            request = update || (m_limit != 64'd0 && used >= m_limit - 64'd1 && left == 2'd0);
+            request = update || (limit[65] && (sw ? limit[64] : used >= limit[63:0]) && left == 2'd0);
             if (update && left == 2'd3) begin
                 m_ovf_count = m_ovf_count + 1;
                 m_ovf_flow = flow;
@@ -328,6 +369,7 @@ task automatic model_record(input [7:0] flow, input update);
                 end
             end
             m_seq[flow] = used + 64'd1;
+        end
         end
     end
 endtask
@@ -366,14 +408,16 @@ task automatic model_command(input [2:0] op, input [7:0] flow, input [255:0] sec
     end
 endtask
 
-task automatic model_bad(input [7:0] flow);
+task automatic model_bad(input [7:0] flow, input stale);
     begin
         if (m_job[flow] == ACTIVE)
             fail($sformatf("malformed retire taken while flow %0d has an active job", flow));
-        m_valid[flow] = 1'b0;
-        m_ready[flow] = 1'b0;
-        m_pending[flow] = 2'd0;
-        m_job[flow] = NONE;
+        if (!stale) begin
+            m_valid[flow] = 1'b0;
+            m_ready[flow] = 1'b0;
+            m_pending[flow] = 2'd0;
+            m_job[flow] = NONE;
+        end
         m_mal_count = m_mal_count + 1;
         m_mal_flow = flow;
         m_status[1] = 1'b1;
@@ -478,31 +522,60 @@ always @(posedge clk) begin
 
         // record read-modify-write completes two cycles after acceptance
         if (rec_accept.size() != 0 && rec_accept[0] == cycle - 2) begin
-            if (m_valid[rec_flow_q[0]])
+            model_record(rec_flow_q[0], rec_update_q[0], rec_limit[0]);
+            if (m_valid[rec_flow_q[0]] && !m_hold)
                 writers = writers + 3'd1;
-            model_record(rec_flow_q[0], rec_update_q[0]);
             void'(rec_accept.pop_front());
             void'(rec_flow_q.pop_front());
             void'(rec_update_q.pop_front());
+            void'(rec_limit.pop_front());
         end
         if (ctx_req_valid && ctx_req_ready) begin
+            if (m_wait)
+                fail("a request taken while a record waits");
             records = records + 1;
             rec_accept.push_back(cycle);
             rec_flow_q.push_back(ctx_req_flow);
             rec_update_q.push_back(ctx_req_update);
+            rec_limit.push_back(ctx_req_limit);
         end
+
+        // the waiting record starts again
+        if (dut.take_record && dut.rec_wait_q) begin
+            if (!m_wait)
+                fail("a record starts again with none waiting");
+            rec_accept.push_back(cycle);
+            rec_flow_q.push_back(m_wait_flow);
+            rec_update_q.push_back(m_wait_update);
+            rec_limit.push_back(m_wait_limit);
+        end
+
+        // close of the connection the cycle after an INSTALL or RETIRE acts
+        if (close_valid != (close_at == cycle - 1) || close_valid && close_flow != close_expect)
+            fail($sformatf("close %0d of flow %0d, expected %0d of flow %0d", close_valid, close_flow,
+                           close_at == cycle - 1, close_expect));
+
+        // limit terms two cycles after the last SET_LIMIT
+        if (cycle - limit_set_at > 2 && limit_terms != {m_limit != 64'd0, m_limit == 64'd1, m_limit - 64'd1})
+            fail($sformatf("limit terms %h for limit %0d", limit_terms, m_limit));
 
         // commands and malformed records
         if (cmd_valid && cmd_ready) begin
             cmd_taken_at = cycle;
-            if (cmd_op == 3'd1 || cmd_op == 3'd2)
+            if (cmd_op == 3'd1 || cmd_op == 3'd2) begin
                 writers = writers + 3'd1;
+                close_at = cycle;
+                close_expect = cmd_flow;
+            end
+            if (cmd_op == 3'd3)
+                limit_set_at = cycle;
             model_command(cmd_op, cmd_flow, cmd_secret, cmd_limit);
         end
         if (bad_valid && bad_ready) begin
             bad_taken_at = cycle;
-            writers = writers + 3'd1;
-            model_bad(bad_flow);
+            if (!bad_stale && !(close_at == cycle - 1 && close_expect == bad_flow))
+                writers = writers + 3'd1;
+            model_bad(bad_flow, bad_stale || close_at == cycle - 1 && close_expect == bad_flow);
         end
 
         // job start, seen inside the sequencer
@@ -653,6 +726,9 @@ task automatic command(input [2:0] op, input [7:0] flow, input [63:0] limit = 64
             @(posedge clk);
         @(negedge clk);
         cmd_valid = 1'b0;
+        // records from here on take the new limit terms
+        if (op == 3'd3)
+            tick(2);
     end
 endtask
 
@@ -671,7 +747,7 @@ endtask
 function automatic bit busy();
     integer index;
     begin
-        busy = m_act_valid || ks_busy || done_valid || rec_accept.size() != 0 || rsp_cycle.size() != 0;
+        busy = m_act_valid || ks_busy || done_valid || rec_accept.size() != 0 || rsp_cycle.size() != 0 || m_wait;
         for (index = 0; index < 256; index = index + 1)
             if (m_job[index] != NONE)
                 busy = 1'b1;
@@ -891,33 +967,34 @@ task automatic test_install_with_switch_due();
 endtask
 
 // three requests during one derivation give three generations
-task automatic test_three_requests_three_generations();
+task automatic test_requests_wait_for_each_generation();
     integer switches;
     begin
-        begin_test("three_requests_three_generations");
+        begin_test("requests_wait_for_each_generation");
         install(8'd20);
         record_start(8'd20, 1'b0);
         settle();
         switches = m_switches[20];
+        holds = 0;
         ks_delay_min = 60;
         ks_delay_max = 80;
+        // the second request switches at once, and each later one waits for the derivation that the one
+        // before started
         record_start(8'd20, 1'b1);
         record_start(8'd20, 1'b1);
         record_start(8'd20, 1'b1);
         record_start(8'd20, 1'b1);
         record_start(8'd20, 1'b1);
-        tick(4);
-        if (m_pending[20] != 2'd3 || m_ovf_count != 1)
-            fail("pending does not saturate at 3 with an overflow error");
-        while (m_pending[20] != 2'd0) begin
-            settle();
-            record_start(8'd20, 1'b0);
-            tick(4);
-        end
+        settle();
+        if (m_pending[20] != 2'd1 || m_ovf_count != 0)
+            fail("a request after a request leaves more than one pending");
+        if (m_switches[20] != switches + 4 || holds < 3)
+            fail($sformatf("%0d switches and %0d waits for five requests", m_switches[20] - switches, holds));
+        record_start(8'd20, 1'b0);
         ks_delay_min = 2;
         ks_delay_max = 30;
         settle();
-        if (m_switches[20] != switches + 4)
+        if (m_switches[20] != switches + 5 || m_pending[20] != 2'd0)
             fail("requests and switches do not match");
     end
 endtask
@@ -959,6 +1036,64 @@ task automatic test_limit();
             fail("a lowered limit fires more than once");
         command(3'd3, 8'd0, 64'd0);
         settle();
+
+        // a record taken before SET_LIMIT keeps the old limit while it waits for its generation
+        test_name = "limit_taken_with_record";
+        install(8'd34);
+        record_start(8'd34, 1'b0);
+        ks_delay_min = 60;
+        ks_delay_max = 80;
+        record_start(8'd34, 1'b1);
+        record_start(8'd34, 1'b0);
+        tick(2);
+        if (!m_wait)
+            fail("the record after a request does not wait for its generation");
+        command(3'd3, 8'd0, 64'd1);
+        settle();
+        if (m_pending[34] != 2'd0 || m_switches[34] != 2)
+            fail($sformatf("after the waiting record: pending %0d, %0d switches", m_pending[34], m_switches[34]));
+        ks_delay_min = 2;
+        ks_delay_max = 30;
+        command(3'd3, 8'd0, 64'd0);
+        settle();
+    end
+endtask
+
+// a malformed record's retire spares an INSTALL of its flow that acted after the record started
+task automatic test_malformed_after_install();
+    begin
+        begin_test("malformed_marked_by_the_framer");
+        install(8'd50);
+        record_start(8'd50, 1'b0);
+        settle();
+        bad_stale = 1'b1;
+        malformed(8'd50);
+        bad_stale = 1'b0;
+        tick(4);
+        if (!m_valid[50] || m_mal_count == 0)
+            fail("a marked malformed record retired its flow or was not counted");
+
+        // the retire waits behind the derivation with the INSTALL, and comes the cycle after it
+        test_name = "malformed_after_install_of_its_flow";
+        install(8'd51);
+        record_start(8'd51, 1'b0);
+        ks_delay_min = 60;
+        ks_delay_max = 80;
+        tick(4);
+        fork
+            command(3'd1, 8'd51);
+            begin
+                tick(1);
+                malformed(8'd51);
+            end
+        join
+        if (bad_taken_at != cmd_taken_at + 1)
+            fail($sformatf("retire taken at %0d, INSTALL at %0d", bad_taken_at, cmd_taken_at));
+        ks_delay_min = 2;
+        ks_delay_max = 30;
+        settle();
+        if (!m_valid[51] || !m_ready[51] || m_pending[51] != 2'd1)
+            fail("the malformed record's retire undid the INSTALL");
     end
 endtask
 
@@ -1358,8 +1493,9 @@ initial begin
     test_install_while_ready_with_request();
     test_install_twice_before_first_record();
     test_install_with_switch_due();
-    test_three_requests_three_generations();
+    test_requests_wait_for_each_generation();
     test_limit();
+    test_malformed_after_install();
     test_events_never_hold_jobs();
     test_event_clear_meets_completion();
     test_command_and_completion_during_record();

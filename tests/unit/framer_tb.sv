@@ -47,6 +47,11 @@ module framer_tb;
   logic                  bad_valid;
   logic                  bad_ready;
   logic [7:0]            bad_flow;
+  logic                  bad_stale;
+  logic                  close_valid;
+  logic [7:0]            close_flow;
+  logic [65:0]           limit_terms;
+  logic [65:0]           ctx_req_limit;
   logic [LANES-1:0]      lane_in_valid;
   logic [LANES-1:0]      lane_in_ready;
   logic [127:0]          lane_in_key;
@@ -239,6 +244,19 @@ module framer_tb;
   int out_rec = 0;
   int req_rec = 0;
   bit sending_done = 0;
+  bit first_beat = 0;
+  longint first_taken [int];
+
+  // limit terms that change every cycle, so that each request shows the cycle of its first beat
+  function automatic logic [65:0] terms_at(input longint when);
+    return {when[1:0], when[63:0]};
+  endfunction
+
+  assign limit_terms = terms_at(cycle);
+
+  always @(posedge clk)
+    if (s_axis_tvalid && s_axis_tready && first_beat)
+      first_taken[send_rec] = cycle;
 
   function automatic int mode_at(input int r);
     return (r < rec_mode.size()) ? rec_mode[r] : 1;
@@ -271,6 +289,7 @@ module framer_tb;
         s_axis_tkeep = keep;
         s_axis_tlast = last;
         s_axis_tuser = (b == 0) ? rec_tuser[r] : {$urandom};
+        first_beat = (b == 0);
         s_axis_tvalid = 1'b1;
         do begin
           taken = s_axis_tready;
@@ -324,6 +343,10 @@ module framer_tb;
                            rec_tuser[req_rec][7:0]));
           if (ctx_req_update != rec_tuser[req_rec][31])
             fail($sformatf("record %0d: update bit %0d in the request", req_rec, ctx_req_update));
+          // the first beat is registered once before the descriptor takes the terms
+          if (!first_taken.exists(req_rec) || ctx_req_limit != terms_at(first_taken[req_rec] + 1))
+            fail($sformatf("record %0d: limit terms %h in the request", req_rec, ctx_req_limit));
+          rsp_order.push_back(req_rec);
           req_rec++;
         end
         flow = ctx_req_flow;
@@ -383,6 +406,42 @@ module framer_tb;
     end
   end
 
+  // connection closes at random, and the records that had started before each
+  int     rsp_order [$];
+  longint rsp_at [int];
+  longint close_at [$];
+  logic [7:0] close_of [$];
+  int     bad_rec [$];
+
+  initial
+    close_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (ctx_rsp_valid) begin
+        if (rsp_order.size() == 0)
+          fail("context response with no request");
+        else
+          rsp_at[rsp_order.pop_front()] = cycle;
+      end
+      if (close_valid) begin
+        close_at.push_back(cycle);
+        close_of.push_back(close_flow);
+      end
+      close_valid <= ($urandom_range(99) < 3);
+      close_flow <= rec_tuser[$urandom_range(rec_tuser.size() - 1)][7:0];
+    end
+  end
+
+  function automatic bit closed_since_start(input int r, input longint now);
+    if (!rsp_at.exists(r))
+      return 0;
+    foreach (close_at[i])
+      if (close_at[i] >= rsp_at[r] && close_at[i] < now && close_of[i] == rec_tuser[r][7:0])
+        return 1;
+    return 0;
+  endfunction
+
   // length faults and malformed records
   int drop_expect [$];
   int bad_expect [$];
@@ -406,6 +465,9 @@ module framer_tb;
           fail($sformatf("unexpected malformed report for flow %0d", bad_flow));
         else if (bad_flow != bad_expect[bads_seen][7:0])
           fail($sformatf("malformed report for flow %0d, expected %0d", bad_flow, bad_expect[bads_seen]));
+        else if (bad_stale != closed_since_start(bad_rec[bads_seen], cycle))
+          fail($sformatf("malformed report of record %0d marked %0d after the closes of its flow", bad_rec[bads_seen],
+                         bad_stale));
         bads_seen++;
       end
       bad_ready <= ($urandom_range(99) < 50);
@@ -613,8 +675,10 @@ module framer_tb;
     foreach (rec_kind[r]) begin
       if (rec_kind[r] == 1)
         drop_expect.push_back(rec_tuser[r][7:0]);
-      if (rec_kind[r] == 0 && rec_bad[r] != 0)
+      if (rec_kind[r] == 0 && rec_bad[r] != 0) begin
         bad_expect.push_back(rec_tuser[r][7:0]);
+        bad_rec.push_back(r);
+      end
     end
     $display("framer_tb: LANES %0d, lane model %0d, %0d records", LANES, LANE_MODE, rec_kind.size());
     repeat (5) @(posedge clk);

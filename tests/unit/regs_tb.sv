@@ -624,6 +624,8 @@ task automatic test_command_in_core_reset();
     clear_counts();
     stage_command(OP_INSTALL, 8'd90);
     rst_n = 1'b0;
+    // the core reset reaches pclk through two stages that assert at its edges
+    repeat (3) @(posedge pclk);
     apb_read(ADDR_STATUS, status, 1'b0);
     if (!status[1])
         fail("core_reset not shown");
