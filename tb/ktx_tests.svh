@@ -34,8 +34,10 @@ function automatic void send_bad_record(input int flow, input int which);
 endfunction
 
 // The derivation starts at the record that switches. Probes of one byte
-// follow at a fixed spacing, so the pipeline is empty when each arrives, and
-// the first probe that switches shows when the next keys were ready.
+// follow at a fixed spacing, so the pipeline is empty when each arrives. The
+// first probe carries a request, and the first probe that switches shows when
+// the next keys were ready, by its first output beat, since a probe that starts
+// before then waits for the keys.
 task automatic measure_update(input int flow, input bit flood, output int cycles);
   input_record start, switched;
   input_record probes[$];
@@ -72,9 +74,9 @@ task automatic measure_update(input int flow, input bit flood, output int cycles
     cycles = 2 * UPDATE_BOUND;
     return;
   end
-  cycles = int'(switched.accepted - start.accepted);
-  $display("update of %s: derivation started by record %0d at cycle %0d, first probe on the new keys at cycle %0d, probe spacing %0d",
-           flow_text(flow), start.id, start.accepted, switched.accepted, spacing);
+  cycles = int'(switched.output_start - start.output_start);
+  $display("update of %s: derivation started by record %0d, output at cycle %0d, first probe on the new keys accepted at cycle %0d, output at cycle %0d, probe spacing %0d",
+           flow_text(flow), start.id, start.output_start, switched.accepted, switched.output_start, spacing);
   wait_event(flow, 0, derives + 1);
 endtask
 
@@ -280,7 +282,9 @@ task automatic test_update();
   event_polling = 1;
   wait_cycles(3000);
 
-  // R4: a record start against the end of a derivation, at every cycle offset
+  // R4: a record start against the end of a derivation, at every cycle offset.
+  // The third record follows a KeyUpdate, so it must leave on the next
+  // generation at every offset (RFC 8446, section 4.6.3)
   bring_up(11);
   measure_update(11, 0, duration);
   switched = 0;
@@ -303,7 +307,7 @@ task automatic test_update();
     wait_event(11, 0, derives + 1);
   end
   $display("record start against the end of a derivation: %0d of 28 offsets switched", switched);
-  if (switched == 0 || switched == 28) fail("the offsets did not straddle the end of the derivation");
+  if (switched != 28) fail($sformatf("%0d of 28 records after a KeyUpdate left on the old keys", 28 - switched));
 
   // R4: a request and a switch against an install, 4 cycles apart, then
   // cycle by cycle across the first offset that came too late
