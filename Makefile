@@ -8,7 +8,6 @@ B = build/1250
 CONFIG = ktx_1250
 FUNC_SDC = constraints/func_1250.sdc
 RTL_DEFINES = KTX_GRADE_1250
-export FLOORPLAN_PINS = tests/cases/release_1.0_pins.txt
 else ifeq ($(GRADE),)
 B = build
 CONFIG = ktx
@@ -19,6 +18,9 @@ $(error GRADE is empty for the product grade or 1250, not $(GRADE))
 endif
 export BUILD = $(B)
 export FUNC_SDC
+
+# both grades place the west pins where release 1.0 has them
+export FLOORPLAN_PINS = tests/cases/release_1.0_pins.txt
 
 # setup repair keeps every buffer in both grades: sign-off wants a buffer between each port and the logic,
 # and the repair took out those of apb_pwdata[13] at 800 ps and of apb_pwdata[1], [9] and [23] in the product

@@ -180,8 +180,8 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# a second grade takes the west pins from the table of the released layout, since the pin placer follows
-# the netlist and would give that grade another pin order
+# the west pins come from the table of the released layout, since the pin placer follows the netlist and
+# would give another pin order after any change of the logic
 set west_pins [ports_matching {apb_* irq clk rst_n pclk presetn test_mode scan_*}]
 if {[info exists ::env(FLOORPLAN_PINS)]} {
     set table [open $::env(FLOORPLAN_PINS)]
