@@ -94,8 +94,9 @@ address reads 0 and completes with ``apb_pslverr``. The whole 12-bit address is 
 with bit 0 or bit 1 set is unmapped. A write to a
 read-only register completes with ``apb_pslverr`` and changes nothing.
 A read of a write-only register returns 0 without ``apb_pslverr``.
-The staging registers (SECRET0 to 7, LIMIT_LO and LIMIT_HI) are not
-reset.
+Bits that the table does not list read 0. The staging registers
+(SECRET0 to 7, LIMIT_LO and LIMIT_HI) are not reset, and a write to one
+of them that ``presetn`` cuts leaves that word undefined.
 
 ======  ================  ======  =================================================================
 offset  name              access  fields
@@ -115,8 +116,9 @@ offset  name              access  fields
 0x050   EVENT             RO      [31] valid, [8] kind (0 next generation derived, 1 install
                                   done), [7:0] flow. A read pops the entry. An empty queue
                                   reads 0
-0x060   ERR_STATUS        RO      [0] drop, [1] malformed, [2] pending overflow (sticky)
-0x064   ERR_DROP          RO      [15:0] count (saturating), [23:16] flow of the last one
+0x060   ERR_STATUS        RO      [0] drop, [1] malformed, [2] pending overflow (sticky; reads 0,
+                                  since a record never finds more than one request pending)
+0x064   ERR_DROP          RO      [15:0] count (saturating), [23:16] flow of the last one counted
 0x068   ERR_MALFORMED     RO      as ERR_DROP
 0x06C   ERR_OVERFLOW      RO      as ERR_DROP
 0x070   IRQ_ENABLE        RW      [0] event queue not empty, [1] any ERR_STATUS bit,
@@ -172,7 +174,8 @@ Commands
 
 A write to CMD starts a command with the flow in [15:8] and the staged
 SECRET and LIMIT values. ``cmd_busy`` is set until the core has taken
-the command. A CMD write completes with ``apb_pslverr`` and is not
+the command. An INSTALL or RETIRE that waits for its flow's job keeps
+``cmd_busy`` set until it acts. A CMD write completes with ``apb_pslverr`` and is not
 executed when ``cmd_busy`` is set, when the core is in reset, or when
 the op is not 1 to 4. The CMD write copies the staged SECRET and LIMIT
 values into the command crossing, and the command uses that copy. A
@@ -200,15 +203,26 @@ RETIRE           waits for an active job of the flow to end, then makes the flow
                  not valid and clears its flags. Its records are dropped from
                  then on
 SET_LIMIT        sets the sequence limit of every flow (0 disables it) for records
-                 accepted after the command
-CLEAR_ERRORS     clears ERR_STATUS and the three counters
+                 accepted after the command. Each record takes the limit in force
+                 when its first beat is taken and keeps it however long it waits,
+                 and the new limit applies to every record whose first beat is
+                 taken after ``cmd_busy`` falls
+CLEAR_ERRORS     clears ERR_STATUS and the three ERR registers, flow fields included
 ===============  ==================================================================
 
-A record that carries ``tuser[31]``, or that reaches sequence
+A record that carries ``tuser[31]``, or whose sequence is at least
 ``limit - 1``, is sent on the old keys and requests an update. The next
-record of the flow switches to the next generation if it has been
-derived, and the derivation of the one after starts then. A derivation
-ends with a derive event (kind 0).
+record of the flow always switches to the next generation with sequence
+0. If that generation is not yet derived, the record waits for it (about
+700 cycles without contention), and the records behind it, of every
+flow, wait too, since records leave in order. The derivation of the
+generation after starts at the switch and ends with a derive event
+(kind 0). A request is therefore never pending at more than one record
+start, and one crossing of the limit advances one generation.
+
+A record taken before an INSTALL or RETIRE of its flow that starts after
+the command acts is dropped, so software writes INSTALL or RETIRE after
+the flow's last record has left.
 
 Where requests meet
 -------------------
@@ -220,8 +234,16 @@ two records of one flow, back to back      the second sees the first's request a
                                            of arrival decides
 record start and a command on one flow     the record start goes first; the command acts after it
 record start and key schedule completion   the record start goes first; the completion's flags follow
-                                           within 4 cycles. A record that starts before
-                                           ``next_ready`` is set does not switch
+                                           within 4 cycles. A record that needs the next
+                                           generation before ``next_ready`` is set waits and
+                                           starts after the completion
+a waiting record and other operations      commands, completions, job starts and retires go ahead of
+                                           it, as of any record start, and it starts again after the
+                                           next flag write of its flow; records of other flows
+                                           wait behind it
+a malformed record and a later INSTALL     an INSTALL or RETIRE of the flow that acts after the
+                                           malformed record started is kept: the malformed error
+                                           is counted and the retire does nothing
 INSTALL and a running derivation           the install waits for the derivation to end, then
                                            discards its result by clearing ``next_ready``. The
                                            derivation's derive event (kind 0) is still posted,
@@ -236,8 +258,11 @@ staging write while ``cmd_busy`` is set    the register takes the new value. The
 two completions of one flow and kind       merged into one event if the first is not yet delivered
 EVENT read and an event arriving           the read returns the oldest entry; order of arrival is
                                            kept
-CMD write and ``rst_n``                    a command taken before the reset is lost with the flow
-                                           state; a CMD write during the reset gets
+CMD write and ``rst_n``                    a command not yet taken by the core when ``rst_n`` falls
+                                           is lost, even if its CMD write completed without
+                                           ``apb_pslverr``, and a command taken before is lost with
+                                           the flow state; a CMD write from the third ``pclk``
+                                           edge after ``rst_n`` falls until the release gets
                                            ``apb_pslverr``
 ``presetn`` during a command transfer      the command executes once or not at all; ``cmd_busy``
                                            reads 0 after the reset
@@ -252,7 +277,10 @@ Resets
 ``rst_n`` and ``presetn`` must each be held low for at least 4 cycles of
 ``clk`` and 4 cycles of ``pclk``, whichever is longer (40 ns at the
 nominal clocks). While the core is in reset, ``s_axis_tready`` and
-``m_axis_tvalid`` are low and STATUS.core_reset reads 1. While
+``m_axis_tvalid`` are low. Each reset reaches the other clock domain
+through two flip-flops of that domain, so it takes effect there 2 to 3
+cycles of that clock after it falls: STATUS.core_reset reads 1 from the
+third ``pclk`` edge after ``rst_n`` falls until the release has crossed. While
 ``presetn`` is low, ``apb_pready``, ``apb_prdata`` and ``irq`` are low.
 In test mode the reset synchronizers pass the reset ports straight
 through.

@@ -143,12 +143,14 @@ of full-size records can never reach it because J0 and the type byte
 take a block each. The bench's goal is 27,940 Mb/s, which allows about
 6 lost cycles over the seven records of its window. The borrowed lane
 slot for H costs one slot, 5 cycles. Three lanes would give one block
-per 3.3 cycles, and GHASH (1,027 blocks at 4 cycles, 4,108 cycles a
-record) would then hold the rate at 34,898 Mb/s.
+per 3.3 cycles, and GHASH would then hold the rate near 34,860 Mb/s,
+since a record occupies it for 1,027 blocks at 4 cycles and about one
+4-cycle slot more (a 32-byte record takes 24 cycles, a 64-byte one 32),
+about 4,112 cycles a full-size record.
 
 The context access for the next record overlaps the current record, so
-no lane slot is lost at a record boundary. GHASH needs 4,108 of the
-5,130 cycles of a full-size record. Its tail and the tag of one record
+no lane slot is lost at a record boundary. GHASH needs about 4,112 of
+the 5,130 cycles of a full-size record. Its tail and the tag of one record
 overlap the next record's encryption through the ciphertext buffer.
 
 The number of lanes is the parameter ``LANES`` (2 or 3). The first
@@ -242,13 +244,18 @@ flag            meaning
                 not valid are dropped
 ``live``        the generation in use
 ``next_ready``  the other generation holds keys that no record has used
-``pending``     requests not yet served, 0 to 3
+``pending``     requests not yet served, 0 or 1 (a 2-bit field)
 ``job``         none, queued or active, with its kind (derive or install)
 ==============  =========================================================
 
 A request is ``s_axis_tuser[31]`` on a record of a valid flow, or a
 record of a valid flow sent with sequence number at least ``limit - 1``
-(limit 0 disables the limit). Both in one record count once. The
+(limit 0 disables the limit), where the limit is the one in force when
+the record's first beat was taken. A limit hit counts only when no
+request is left pending after the record's own switch (``pending`` -
+*sw* = 0), which holds at every record start, because a record that
+finds a request pending waits for its switch. Both in one record count
+once. The
 request is counted in the carrying record's own read-modify-write, after
 that record's generation is chosen, so the next record of the flow sees
 it however closely it follows. A record that carries the request is
@@ -259,8 +266,13 @@ A record start with ``pending`` above 0 and ``next_ready`` set switches:
 it uses the other generation with sequence 0, flips ``live``, clears
 ``next_ready``, takes one from ``pending`` and queues the derivation of
 the next generation. A record start with ``pending`` above 0 and
-``next_ready`` clear uses the old keys. Every request therefore advances
-exactly one generation. A derivation is queued only by a switch. An
+``next_ready`` clear waits: the sequencer keeps the record, writes
+nothing for it and lets every other operation go ahead, and starts it
+again after the next flag write of its flow, so it switches once the
+derivation is done, as RFC 8446 (section 4.6.3) requires of the record
+after a KeyUpdate message. Records behind it, of every flow, wait too,
+because records leave in order. Every request therefore advances exactly
+one generation, and ``pending`` never exceeds 1. A derivation is queued only by a switch. An
 install does not queue one, because it would overwrite the installed
 keys before the flow has switched to them.
 
@@ -278,15 +290,19 @@ operation            condition                   effect
 ===================  ==========================  =====================================================
 record start         not ``valid``               record dropped, drop error counted, no flag or
                                                  sequence change
-record start         ``valid``                   generation ``live`` XOR *sw*; sequence used is 0 if
+record start         ``valid``, ``pending`` 1,   waits, no flag, sequence or macro write, and starts
+                     ``next_ready`` clear        again after the next flag write of its flow
+record start         ``valid``, otherwise        generation ``live`` XOR *sw*; sequence used is 0 if
                                                  *sw*, else the stored one; stored sequence becomes
                                                  the used one plus 1; ``pending`` becomes
-                                                 ``pending`` - *sw* + *req*, saturating at 3
-                                                 (a ``tuser[31]`` request that finds 3 counts a
-                                                 pending overflow error); if *sw*: ``live`` flips,
-                                                 ``next_ready`` cleared, derive job queued
+                                                 ``pending`` - *sw* + *req*; if *sw*: ``live`` flips,
+                                                 ``next_ready`` cleared, derive job queued. A
+                                                 ``tuser[31]`` request that finds ``pending`` - *sw*
+                                                 = 3 would count a pending overflow error, which the
+                                                 wait above makes unreachable
 key schedule start   job queued                  job active, secret read, results go to generation
-                                                 not ``live``
+                                                 not ``live``; queued jobs start round robin in flow
+                                                 order, from the flow after the last one started
 key schedule done    derive                      key, H, IV and secret written, then
                                                  ``next_ready`` set, job none, completion recorded
 key schedule done    install                     key, H and IV written, then ``valid``,
@@ -297,9 +313,12 @@ INSTALL              job active: waits           ``valid``, ``pending`` and ``ne
                                                  queued (replacing a queued derive)
 RETIRE               job active: waits           ``valid``, ``next_ready``, ``pending`` cleared,
                                                  queued job removed
-malformed record     job active: waits           as RETIRE, malformed error counted
+malformed record     job active: waits           as RETIRE, unless an INSTALL or RETIRE of the flow
+                                                 has acted since the record started; the malformed
+                                                 error is counted either way
 SET_LIMIT                                        limit written (one 64-bit limit for all flows),
-                                                 applied to records accepted after the command
+                                                 applied to records accepted after the command: each
+                                                 record takes the limit terms with its first beat
 CLEAR_ERRORS                                     error bits and counters cleared
 ===================  ==========================  =====================================================
 
@@ -371,10 +390,12 @@ Errors and completion events
 
 Each finished derivation and install sets a completion bit of its flow
 and kind in the core. A completion that comes in the cycle its bit is
-cleared by a delivery leaves the bit set. A scanner sends set bits,
-lowest flow first, one at a time across the
+cleared by a delivery leaves the bit set. A scanner sends set bits one at a time across the
 event crossing into an 8-entry queue on the APB side, and clears a bit
-only when its transfer completes. Completions of one flow and kind that
+only when its transfer completes. A scanner takes the lowest set bit and
+holds it until its transfer completes, also while it waits for a credit,
+so after a full queue drains that bit goes before lower flows that
+completed meanwhile. Completions of one flow and kind that
 meet before delivery merge into one event. A job never waits for an
 event slot, so key updates do not depend on how fast software reads
 events. The core sends an event only while the APB queue has room: it
@@ -382,8 +403,12 @@ holds 8 credits and gets one back for each EVENT read.
 
 Errors are never events. Each kind (dropped record, malformed record,
 pending overflow) has a sticky bit and a saturating 16-bit counter with
-the flow of the last one, so a flood of bad records can neither stall
-the key schedule nor lose a completion. The error state is mirrored to
+the flow of the last one counted, so a flood of bad records can neither
+stall the key schedule nor lose a completion. A drop for length is
+counted at the record's first beat and one for a flow that is not valid
+at the record's start, so the two can be counted out of arrival order.
+A pending overflow can no longer occur, since a record with a request
+pending waits for its switch, so its bit and counter stay 0. The error state is mirrored to
 the APB side continuously.
 
 Faults
@@ -391,11 +416,13 @@ Faults
 
 A fault known at the first beat (length 0 or over 16,384, or a flow that
 is not valid) drops the whole record before any output. It takes no
-sequence number and counts a drop error. A fault found later keeps the
+sequence number and counts a drop error. A record dropped for its length
+changes no flag, and its ``tuser[31]`` is no request. A fault found later keeps the
 framing, because the header has already left:
 
-* ``tlast`` before the declared length: the record is completed with
-  zero bytes up to the declared length;
+* ``tlast`` before the declared length: the beat with the early
+  ``tlast`` is used as sent, whatever its ``tkeep``, and the record is
+  completed with zero bytes after it up to the declared length;
 * no ``tlast`` on the beat that holds the declared last byte: later
   beats up to the one with ``tlast`` are dropped;
 * ``tkeep`` not all ones on a beat before the last, or on the last beat
@@ -404,7 +431,13 @@ framing, because the header has already left:
 
 The tag is valid, ``m_axis_tuser[9]`` is set on the last beat, a
 malformed error is counted and the flow is retired, because its peer
-will see a gap in the sequence or data it cannot use.
+will see a gap in the sequence or data it cannot use. The flow is
+retired after the record's last block is encrypted, and a record of the
+flow that starts before then is sent on its keys. The retire belongs to
+the record's connection: if an INSTALL or RETIRE of the flow has acted
+since the record started, the context manager sends the framer a close
+of the flow, the framer marks every started record of that flow, and the
+malformed report of a marked record retires nothing.
 
 Clocks and resets
 -----------------
@@ -418,10 +451,16 @@ held in a register that is not reset and stays stable while the request
 is up.
 
 Each reset asserts asynchronously and is released through
-``ktx_reset_sync`` (two stages) in its own domain. Each is also
-synchronized into the other domain, and every crossing is reset on both
-sides while either domain is in reset, so a crossing is cleared on both
-sides together. The other logic uses synchronous reset, so every flop
+``ktx_reset_sync`` (two stages) in its own domain. Each is also carried
+into the other domain by two flip-flops of that domain
+(``ktx_reset_sync`` with ``ASYNC_ASSERT`` = 0), which assert and release
+it at that domain's edges, so no register there that it does not reset
+sees it change between edges. Every crossing is reset on both sides
+while either domain is in reset, so a crossing is cleared on both sides
+together. The outputs of a handshake come from its registers alone,
+which each side's reset clears at its edges, and the count of events
+held in the APB queue, which sets ``event_lost`` at an APB reset, counts
+a transfer completing in that cycle as delivered. The other logic uses synchronous reset, so every flop
 can be a scan flop. The synchronized reset is ORed into every clock gate
 enable, so a gated bank also sees the reset.
 
