@@ -15,6 +15,22 @@ stitch_scan_chains
 # timing-driven placement with the tree's latency estimated at the ports
 global_placement -timing_driven -virtual_cts -density 0.55 -incremental
 
+# each synchronizer's first stage goes beside its second, which sits with the logic of its clock; the placer
+# pulls it toward the other domain's driver, which shortens the stages' resolution time and leaves it far from
+# any spare flop of its clock
+set stages {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.+\.stage)([12])(\$.*)?$} [$inst getName] -> prefix stage]} {
+        dict set stages $prefix $stage $inst
+    }
+}
+dict for {prefix pair} $stages {
+    if {[dict exists $pair 1] && [dict exists $pair 2]} {
+        lassign [[dict get $pair 2] getLocation] x y
+        [dict get $pair 1] setLocation $x $y
+    }
+}
+
 # ports and repair
 estimate_parasitics -placement
 buffer_ports
