@@ -207,6 +207,8 @@ function automatic outcome_t model_record(ref flow_model_t state, input bit upda
     outcome.dropped = 1;
     return outcome;
   end
+  // a record that finds a request pending waits for the next generation, so callers end the derivation first
+  if (state.pending != 0 && !state.next_ready) fail("model: a record start that waits for its keys");
   switch_now = state.pending != 0 && state.next_ready;
   outcome.generation = state.live ^ switch_now;
   outcome.sequence_number = switch_now ? 64'd0 : state.sequence_number;
@@ -270,6 +272,7 @@ class sent_record;
   logic [127:0] data;
   longint planned;
   longint accepted;
+  longint output_start;
   outcome_t allowed [$];
   bit dropped;
   outcome_t result;
@@ -348,6 +351,7 @@ endfunction
 
 byte_string_t output_bytes;
 logic [9:0] output_user;
+longint output_first_cycle;
 longint last_output_cycle;
 int records_checked;
 
@@ -404,6 +408,7 @@ function automatic void finish_output_record();
                    record.id, record.length, record.accepted, output_user[8], output_user, allowed_text));
   end
   record.dropped = 0;
+  record.output_start = output_first_cycle;
   records_checked++;
 endfunction
 
@@ -411,7 +416,10 @@ always @(posedge clk) begin
   if (started && rst_n && $isunknown({s_axis_tready, m_axis_tvalid}))
     fail("s_axis_tready or m_axis_tvalid unknown");
   if (started && m_axis_tvalid === 1'b1 && m_axis_tready) begin
-    if (output_bytes.size() == 0) output_user = m_axis_tuser;
+    if (output_bytes.size() == 0) begin
+      output_user = m_axis_tuser;
+      output_first_cycle = clk_cycle;
+    end
     else if (m_axis_tuser[8:0] != output_user[8:0]) fail("m_axis_tuser changed within a record");
     if (!m_axis_tlast && m_axis_tuser[9]) fail("m_axis_tuser[9] set before the last beat");
     for (int i = 0; i < 16; i++) if (m_axis_tkeep[i]) output_bytes.push_back(m_axis_tdata[8*i +: 8]);
@@ -426,12 +434,13 @@ always @(posedge clk) begin
 end
 
 // Dropped records leave nothing at the ports, so the outputs must have
-// stayed quiet for longer than a one-beat record takes.
+// stayed quiet for longer than a one-beat record takes, and a record may wait
+// for a derivation before it starts.
 task automatic settle_outputs();
   longint limit;
   limit = clk_cycle + 20000;
   while (drive_queue.size() > 0 || clk_cycle - last_output_cycle < 300
-         || (output_queue.size() > 0 && clk_cycle - output_queue[$].accepted < 300)) begin
+         || (output_queue.size() > 0 && clk_cycle - output_queue[$].accepted < UPDATE_BOUND)) begin
     @(posedge clk);
     if (clk_cycle > limit) begin
       fail("records still in flight after 20,000 cycles");
@@ -591,34 +600,32 @@ longint latency_by_class [int];
 
 // A record with a request, then a second one that switches and requests
 // again (first beat at t0), start a derivation. A probe accepted at t0 + gap
-// switches exactly when the derivation has ended.
-task automatic derivation_probe(input longint gap, output bit switched);
+// always switches, waiting for the derivation if it has not ended. Its first
+// output beat, less the latency of a probe that does not wait, gives the
+// first cycle at which a probe would have started without waiting.
+task automatic derivation_probe(input longint gap, output longint ready_at, output longint latency);
   sent_record start, probe;
-  flow_model_t running, ended;
+  flow_model_t ended;
   outcome_t allowed [$];
   longint t0;
   t0 = clk_cycle + 20;
   void'(send_expected(t0 - 8, 1, 8'd22));
   start = send_expected(t0, 1, 8'd22);
-  running = model;
   ended = model;
   model_derive_done(ended);
-  allowed.push_back(model_record(running, 0));
   allowed.push_back(model_record(ended, 0));
   probe = send_at(t0 + gap, 0, allowed);
   settle_outputs();
   if (start.accepted != t0 || probe.accepted != t0 + gap)
     fail($sformatf("derivation probe accepted at %0d and %0d, planned %0d and %0d", start.accepted,
                    probe.accepted, t0, t0 + gap));
-  switched = !probe.dropped && probe.result.generation != start.result.generation;
-  if (switched) begin
-    derive_done();
-    void'(model_record(model, 0));
-    derive_done();
-  end else begin
-    void'(model_record(model, 0));
-    derive_done();
-  end
+  if (probe.dropped || probe.result.generation == start.result.generation)
+    fail($sformatf("the probe %0d cycles after the derivation start did not switch", gap));
+  latency = probe.output_start - probe.accepted;
+  ready_at = probe.output_start - t0;
+  derive_done();
+  void'(model_record(model, 0));
+  derive_done();
   settle_flow();
 endtask
 
@@ -669,24 +676,26 @@ function automatic longint edge_of_class(input int class_cycles, input longint e
   return write_edge;
 endfunction
 
+// A probe long after the derivation's end gives the latency of a probe that
+// does not wait; a probe 100 cycles after its start waits, and starts at the
+// end. Probes just before and at that end must show the same latency and
+// the waiting one respectively.
 task automatic measure_derivation();
-  longint low, high, middle;
-  bit switched;
-  low = 100;
-  high = UPDATE_BOUND;
-  derivation_probe(low, switched);
-  if (switched) fail($sformatf("a probe %0d cycles after the derivation start already switched", low));
-  derivation_probe(high, switched);
-  if (!switched) fail($sformatf("no switch %0d cycles after the derivation start", high));
-  while (high - low > 1) begin
-    middle = (low + high) / 2;
-    derivation_probe(middle, switched);
-    if (switched) high = middle;
-    else low = middle;
-  end
-  derivation_cycles = high;
-  $display("derivation: a record accepted %0d cycles after the first beat of the record that starts it switches, one at %0d does not",
-           high, low);
+  longint late_output, early_output, latency, waiting_latency, end_output, edge_latency;
+  derivation_probe(UPDATE_BOUND, late_output, latency);
+  derivation_probe(100, early_output, waiting_latency);
+  derivation_cycles = early_output - latency;
+  if (derivation_cycles <= 100 || derivation_cycles >= UPDATE_BOUND)
+    fail($sformatf("derivation of %0d cycles measured", derivation_cycles));
+  derivation_probe(derivation_cycles, end_output, edge_latency);
+  if (edge_latency != latency)
+    fail($sformatf("a probe at the derivation's end took %0d cycles to its output, one without a wait %0d",
+                   edge_latency, latency));
+  derivation_probe(derivation_cycles - 1, end_output, edge_latency);
+  if (edge_latency == latency)
+    fail($sformatf("a probe one cycle before the derivation's end did not wait (%0d cycles)", edge_latency));
+  $display("derivation: a record accepted %0d cycles after the first beat of the record that starts it starts without waiting, one at %0d waits",
+           derivation_cycles, derivation_cycles - 1);
 endtask
 
 task automatic measure_latency(input int class_cycles, input longint low_start, input longint high_start);
