@@ -12,6 +12,14 @@ REV2_CONFIG = $(CONFIG)_rev2
 # each grade's netlist numbers its nets in its own way, so each has its own patch
 export REV2_PATCH = eco/rev2_netlist$(if $(GRADE),_$(GRADE)).txt
 
+# the patch of this grade, written from its delivered revision 1 layout and committed; it must be written again
+# whenever revision 1 changes, which the fingerprint check then shows
+.PHONY: rev2-patch
+rev2-patch: $(B)/leakage/$(TOP).def $(B)/lib/done
+	python3 scripts/rev2_patch.py $(B)/leakage/$(TOP).v $(B)/leakage/$(TOP).def $(B)/lib \
+		"$(if $(GRADE),speed,product) grade" > $(REV2_PATCH).new
+	mv $(REV2_PATCH).new $(REV2_PATCH)
+
 $(REV2_SOURCES)/done: $(RTL) rtl/files.f $(wildcard tb/*.sv tb/*.svh tb/*.f tb/models/*.v) eco/rtl.patch eco/tb.patch
 	rm -rf $(REV2_SOURCES)
 	mkdir -p $(REV2_SOURCES)
