@@ -259,7 +259,9 @@ function, with ``ID`` reading ``0x4B545801``. Revision 2 adds
 ``ID[7:0]``.
 
 Revision 2 is a metal-only change on the delivered layout of revision 1.
-It shares revision 1's base layers, pins, outline, clock tree, power grid
+It was made on the layouts of commit ``356e4c0``; the layouts laid out
+again with the repaired RTL have no revision 2 yet, because a net that
+it must join has wiring on M5 (README, Revision 2). It shares revision 1's base layers, pins, outline, clock tree, power grid
 and the layers from M5 up, and needs new masks for these layers alone:
 
 =========  ====================================================
@@ -281,5 +283,6 @@ routing. ``scripts/eco_diff.py`` lists the spares used, the nets changed
 and the layers changed between the two layouts (``make eco-diff``).
 
 Both bases carry 84 spare groups for later changes
-(``doc/specification.rst``, Spare cells). Revision 2 uses 11 spares (product grade) or 14 (speed grade)
-of the register block's area, and every other spare is free.
+(``doc/specification.rst``, Spare cells). On the layouts of commit
+``356e4c0`` revision 2 used 11 spares (product grade) or 14 (speed
+grade) of the register block's area, and every other spare was free.
