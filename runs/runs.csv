@@ -39,3 +39,7 @@ leakage_7,8ab299d,leakage,4.25,0,10.3,0,0,24598
 leakage_1250_4,8ab299d,leakage,5.0,0,10.1,0,0,24705
 rev2_3,8ab299d,rev2,4.25,0,10.3,0,0,24598
 rev2_1250_2,8ab299d,rev2,5.0,0,10.1,0,0,24705
+route_13,fd0e0da,route,62.7,0,9.4,0,0,24814
+route_1250_8,fd0e0da,route,25.2,0,8.9,0,0,24969
+leakage_8,fd0e0da,leakage,5.1,0,10.1,0,0,24814
+leakage_1250_5,fd0e0da,leakage,5.1,0,8.8,0,0,24969
