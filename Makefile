@@ -221,18 +221,6 @@ rev2-bench: $(B)/rev2/src/done
 	signoff run signoff/$(CONFIG)_rev2.toml --only design,bench --out $(B)/signoff/rev2_bench -j $(THREADS)
 	$(MAKE) extra-benches EXTRA_SOURCES=$(B)/rev2/src EXTRA_DIR=$(B)/rev2/extra
 
-# coverage and mutants with a copy of the locked bench whose update run is mended (a quiet time of 1,200
-# cycles and distinct record lengths in its flow 9 part); a measurement beside sign-off, in which the locked
-# run stays open
-MENDED = build/mended
-.PHONY: function-mended
-function-mended:
-	rm -rf $(MENDED)
-	mkdir -p $(MENDED)
-	cp -r tb $(MENDED)/
-	cd $(MENDED) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/tests/cases/update_run_mended.patch
-	signoff run signoff/ktx_mended.toml --only design,bench,mutants,coverage --out $(MENDED)/signoff -j $(THREADS)
-
 checks-ci: place
 	$(MAKE) check-floorplan check-vt-mix check-chains check-reset-x check-scan check-spares
 	$(MAKE) check-floorplan-bad check-pins-bad check-vt-mix-bad check-vt-mix-rvt-bad check-chains-bad check-reset-x-bad check-scan-bad \

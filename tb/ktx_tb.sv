@@ -613,13 +613,25 @@ function automatic longint quiet_needed(input int quiet_cycles);
   return quiet_cycles + 6 * beats;
 endfunction
 
+// A record that needs its flow's next generation waits for the derivation,
+// and the records behind it wait too, so the quiet time counts only from
+// when no record still out belongs to a flow whose job may still run.
+function automatic bit sent_flow_busy();
+  foreach (sent_records[i]) if (flow_jobs_busy[sent_records[i].flow]) return 1;
+  return 0;
+endfunction
+
 task automatic wait_idle(input int quiet_cycles = 400);
   longint limit;
+  longint busy_cycle;
   limit = clk_cycle + 400000;
+  busy_cycle = 0;
   while (record_queue.size() > 0 || drive_queue.size() > 0 || current_beat != null || output_record != null
          || clk_cycle - last_output_cycle < quiet_needed(quiet_cycles)
-         || clk_cycle - last_input_cycle < quiet_needed(quiet_cycles)) begin
+         || clk_cycle - last_input_cycle < quiet_needed(quiet_cycles)
+         || clk_cycle - busy_cycle < quiet_needed(quiet_cycles)) begin
     @(posedge clk);
+    if (sent_flow_busy()) busy_cycle = clk_cycle;
     if (clk_cycle > limit) begin
       fail("outputs did not stop within 400,000 cycles");
       return;

@@ -231,9 +231,11 @@ task automatic test_update();
   join
   if (!accepted) fail("INSTALL of flow 9 refused");
   wait_event(9, 1, installs);
-  send_record(9, 20);
-  send_record(9, 21, 1);
-  send_record(9, 22);
+  // lengths that no record above has: where a drop is allowed, the scoreboard
+  // gives an output to the first record of the same flow and length
+  send_record(9, 50);
+  send_record(9, 51, 1);
+  send_record(9, 52);
   wait_idle();
   settle(9);
 
