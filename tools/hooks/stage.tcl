@@ -9,6 +9,7 @@ switch $::env(STAGE) {
     leakage {check_run {placement routed route_violations antennas}}
     check {check_run {}}
     rev2_edit {check_run {placement}}
+    rev2_join {check_run {}}
     rev2_route {check_run {}}
     rev2_finish {check_run {placement routed route_violations antennas}}
 }
