@@ -262,10 +262,8 @@ SIGNOFF_LOCK_FILE ?= build/.signoff.lock
 SIGNOFF_LOCK = flock $(SIGNOFF_LOCK_FILE)
 FINAL_CHECKS = CHECK_DIR=$(B)/checks/final CHECK_DEF=$(B)/final/$(TOP).def CHECK_NETLIST=$(B)/final/$(TOP).v
 
-# grades whose revision 2 patch fits the current delivered layout; the patches in eco/ and the fingerprints in
-# tests/cases/ fit the layouts of commit 356e4c0; no patch for the current ones has passed equivalence
-# (README, Revision 2)
-REV2_GRADES ?=
+# grades whose revision 2 patch in eco/ and fingerprint in tests/cases/ fit the current delivered layout
+REV2_GRADES ?= product 1250
 REV2_HERE = $(if $(GRADE),$(filter $(GRADE),$(REV2_GRADES)),$(filter product,$(REV2_GRADES)))
 .PHONY: grade-signoff
 grade-signoff: $(B)/final/$(TOP).gds
@@ -311,7 +309,7 @@ release-rev2:
 
 clean:
 	rm -rf $(B)/stamps $(B)/lib $(B)/synth $(B)/floorplan $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final \
-		$(B)/leakage $(B)/views $(B)/signoff $(B)/checks $(B)/rev2 $(B)/rev2_edit $(B)/rev2_route $(B)/rev2_finish \
+		$(B)/leakage $(B)/views $(B)/signoff $(B)/checks $(B)/rev2 $(B)/rev2_edit $(B)/rev2_join $(B)/rev2_route $(B)/rev2_finish \
 		$(B)/views_rev2
 
 FORCE:

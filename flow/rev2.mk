@@ -65,16 +65,31 @@ $(REV2)/edit_named.v: $(REV2)/edit.v $(REV2)/synth/$(TOP).v flow/rev2_names.py
 rev2-equivalence: $(REV2)/edit_named.v $(REV2)/synth/$(TOP).v
 	$(call equivalence,$(REV2)/edit_named.v,$(REV2_RTL),$(REV2)/synth/stages,$(realpath $(B))/rev2/equivalence)
 
-$(B)/stamps/rev2_route: $(REV2)/edit.def $(REV2)/critical_nets.txt FORCE
-	$(call stamp,$(REV2)/edit.def $(REV2)/changed_nets.txt $(REV2)/critical_nets.txt flow/rev2_route.tcl flow/setup.tcl \
-		tools/hooks/stage.tcl tools/tools.mk tools/rev2.mk)
+# the routing in two passes: the changed nets that revision 1 wired above M4 first, alone, then the others with
+# those held (flow/rev2_route.tcl)
+$(B)/stamps/rev2_join: $(REV2)/edit.def $(REV2)/critical_nets.txt FORCE
+	$(call stamp,$(REV2)/edit.def $(REV2)/changed_nets.txt $(REV2)/critical_nets.txt flow/rev2_join.tcl \
+		flow/rev2_route.tcl flow/setup.tcl tools/hooks/stage.tcl tools/tools.mk tools/rev2.mk)
 
-$(REV2)/routed_changes.def: $(B)/stamps/rev2_route
+$(REV2)/routed_joined.def $(REV2)/joined_nets.txt &: $(B)/stamps/rev2_join
+	$(call rev2_layout,rev2_join)
+
+$(REV2)/edit_joined.def: $(REV2)/routed_joined.def flow/rev2_splice.py
+	python3 flow/rev2_splice.py --allow-none $(REV2)/edit.def $(REV2)/routed_joined.def $(REV2)/joined_nets.txt \
+		$(REV2)/joined_nets.txt $@
+
+$(B)/stamps/rev2_route: $(REV2)/edit_joined.def $(REV2)/critical_nets.txt FORCE
+	$(call stamp,$(REV2)/edit_joined.def $(REV2)/joined_nets.txt $(REV2)/changed_nets.txt $(REV2)/critical_nets.txt \
+		flow/rev2_route.tcl flow/setup.tcl tools/hooks/stage.tcl tools/tools.mk tools/rev2.mk)
+
+$(REV2)/routed_changes.def $(REV2)/routed_nets.txt &: $(B)/stamps/rev2_route
 	$(call rev2_layout,rev2_route)
 
+# the joined nets' statements are already in edit_joined.def, so the second splice joins nothing
 $(REV2)/$(TOP).def: $(REV2)/routed_changes.def flow/rev2_splice.py
-	python3 flow/rev2_splice.py $(REV2)/edit.def $(REV2)/routed_changes.def $(REV2)/changed_nets.txt \
-		$(REV2)/joined_nets.txt $@
+	: > $(REV2)/none.txt
+	python3 flow/rev2_splice.py --allow-none $(REV2)/edit_joined.def $(REV2)/routed_changes.def \
+		$(REV2)/routed_nets.txt $(REV2)/none.txt $@
 
 $(B)/stamps/rev2_finish: $(REV2)/$(TOP).def FORCE
 	$(call stamp,$(REV2)/$(TOP).def flow/rev2_finish.tcl flow/setup.tcl tools/hooks/stage.tcl tools/tools.mk tools/rev2.mk)

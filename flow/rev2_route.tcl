@@ -1,9 +1,16 @@
 source flow/setup.tcl
 
-# the edited layout in a session of its own, read from its DEF: only the changed nets are routed here, and
-# their wires are then put into the edited DEF, so that every other wire stays exactly as revision 1 has it
+# the edited layout in a session of its own, read from its DEF: only changed nets are routed here, and their
+# wires are then put into the edited DEF, so that every other wire stays exactly as revision 1 has it
+# two passes, each a stage of its own: the join pass (flow/rev2_join.tcl) routes only the changed nets that
+# revision 1 wired above M4, on the edited DEF, with every other net held; this pass then routes the other
+# changed nets on the DEF with the joined nets' wires put in, holding the joined nets as fixed wires too, so
+# that the router cannot move their old wire to make way for the new branches
+if {![info exists pass]} {
+    set pass others
+}
 set out $::build/rev2
-read_def $out/edit.def
+read_def $out/[expr {$pass eq "joined" ? "edit.def" : "edit_joined.def"}]
 parasitics
 set block [ord::get_db_block]
 
@@ -63,26 +70,57 @@ proc upper_layer {layer} {
 
 # a changed net that revision 1 wired above M4 keeps all its old wire, and the router only adds the branches
 # to its new pins; the shapes from V4 up are recorded here and must come out of the routing unchanged
+# the nets that this pass routes: the joined ones in the join pass, the other changed nets in this one
 set joined {}
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set shapes [upper_shapes $net]
-    if {[llength $shapes] > 0} {
-        dict set joined $name $shapes
-        puts [format "rev2: changed net %s keeps its wire, with %d shapes from V4 up" $name [llength $shapes]]
+set route {}
+if {$pass eq "joined"} {
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set shapes [upper_shapes $net]
+        if {[llength $shapes] > 0} {
+            dict set joined $name $shapes
+            dict set route $name 1
+            puts [format "rev2: changed net %s keeps its wire, with %d shapes from V4 up" $name [llength $shapes]]
+        }
     }
+} else {
+    set earlier {}
+    foreach name [split [string trim [read [open $out/joined_nets.txt]]] "\n"] {
+        dict set earlier $name 1
+    }
+    foreach name [dict keys $changed] {
+        if {![dict exists $earlier $name] && [$block findNet $name] ne "NULL"} {
+            dict set route $name 1
+        }
+    }
+    puts [format "rev2: %d joined nets were routed in the join pass and are held here" [dict size $earlier]]
+}
+if {[dict size $route] == 0} {
+    puts "rev2: no net to route in the $pass pass"
+    close [open $out/[expr {$pass eq "joined" ? "joined_nets.txt" : "routed_nets.txt"}] w]
+    write_def $out/[expr {$pass eq "joined" ? "routed_joined.def" : "routed_changes.def"}]
+    return
 }
 
 # held nets
-# the router moves routed neighbours and clock trunks to make way, so every net but the changed ones becomes
-# a special net with its shapes as fixed wires, which it must route around
+# the router moves routed neighbours and clock trunks to make way, so every net but the ones of this pass
+# becomes a special net with its shapes as fixed wires, which it must route around
 set held 0
 set shapes 0
 set keepouts {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $route [$net getName]]} continue
     set wire [$net getWire]
+    # a changed net of the routing pass is left out of the join pass: its old wire may still reach a pin that
+    # the edit moved to another net, as a tie's does, and that pass routes it again
+    if {$pass eq "joined" && [dict exists $changed [$net getName]]} {
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $net setSpecial
+        continue
+    }
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
     $iterator begin $wire
@@ -107,7 +145,8 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts [format "rev2: %d nets held as fixed wires, %d shapes, %d changed nets to route" $held $shapes [dict size $changed]]
+puts [format "rev2: %d nets held as fixed wires, %d shapes, %d changed nets to route in this pass" $held $shapes \
+    [dict size $route]]
 
 # the tracks beside clk nets that had under 15 ps of setup at SS in revision 1 stay empty, since a new wire
 # there adds coupling that no resizing can repay in a metal-only change
@@ -248,8 +287,8 @@ puts [format "rev2: routing up to %s; %d obstructions on the layers from V4 up k
 create_ndr -name eco_spacing -spacing {M1:M4 *2 M5:Pad *1} -width {M1:Pad *1}
 # a joined net keeps the default rule, since its old wire was laid at default spacing and the router would
 # move it to meet the wider one
-foreach name [dict keys $changed] {
-    if {[$block findNet $name] ne "NULL" && ![dict exists $joined $name]} {
+foreach name [dict keys $route] {
+    if {![dict exists $joined $name]} {
         assign_ndr -ndr eco_spacing -net $name
     }
 }
@@ -260,19 +299,19 @@ set first {}
 if {[dict size $joined] > 0} {
     set first [list -first_nets [dict keys $joined]]
 }
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer {*}$first -output_drc $out/route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer {*}$first -output_drc $out/${pass}_drc.rpt
 
 # the strips and the held wires are fixed shapes of this session alone, so the router's violations between
 # them stand for nothing in the layout; any violation that names a changed net stops the change
 set violations 0
 set own 0
-set channel [open $out/route_drc.rpt]
+set channel [open $out/${pass}_drc.rpt]
 foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" $line]} {
         incr violations
     } elseif {[regexp {srcs:(.*)} $line -> sources]} {
         foreach source $sources {
-            if {[regexp {^net:(\S+)$} $source -> name] && [dict exists $changed $name]} {
+            if {[regexp {^net:(\S+)$} $source -> name] && [dict exists $route $name]} {
                 incr own
                 puts "ERROR: violation on changed net $name: $line"
             }
@@ -322,10 +361,8 @@ proc merged {shapes} {
     }
     return [lsort -unique $items]
 }
-set joined_file [open $out/joined_nets.txt w]
-foreach name [dict keys $changed] {
+foreach name [dict keys $route] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
     set before [merged [expr {[dict exists $joined $name] ? [dict get $joined $name] : {}}]]
     set after [merged [upper_shapes $net]]
     if {$after ne $before} {
@@ -334,11 +371,14 @@ foreach name [dict keys $changed] {
         puts "ERROR: changed net $name differs from V4 up: added {$added}, lost {$lost}"
         exit 1
     }
-    if {[dict exists $joined $name]} {
-        puts $joined_file $name
-    }
 }
-close $joined_file
-puts [format "rev2: the %d changed nets keep their metal from V4 up, %d of them joined" [dict size $changed] [dict size $joined]]
+puts [format "rev2: the %d nets of this pass keep their metal from V4 up, %d of them joined" [dict size $route] \
+    [dict size $joined]]
 
-write_def $out/routed_changes.def
+# the nets that this pass routed, and its DEF, from which the splice takes them
+set listed [open $out/[expr {$pass eq "joined" ? "joined_nets.txt" : "routed_nets.txt"}] w]
+foreach name [dict keys $route] {
+    puts $listed $name
+}
+close $listed
+write_def $out/[expr {$pass eq "joined" ? "routed_joined.def" : "routed_changes.def"}]

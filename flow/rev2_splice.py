@@ -87,6 +87,8 @@ def main():
     parser.add_argument("changed", help="changed nets, one a line")
     parser.add_argument("joined", help="changed nets that keep their old wire from M5 up, one a line")
     parser.add_argument("output")
+    parser.add_argument("--allow-none", action="store_true",
+                        help="copy the edited DEF where no net is listed (the join pass on a layout with no joined net)")
     args = parser.parse_args()
 
     edited = open(args.edited).read().split("\n")
@@ -95,7 +97,7 @@ def main():
     joined = [name for name in open(args.joined).read().split() if name]
     if any(name not in changed for name in joined):
         sys.exit(f"ERROR: {args.joined} names a net that is not changed")
-    if not changed:
+    if not changed and not args.allow_none:
         sys.exit("ERROR: no changed nets")
     edited_nets = net_statements(edited, args.edited)
     routed_nets = net_statements(routed, args.routed)

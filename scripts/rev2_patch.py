@@ -2,8 +2,9 @@
 """Writes revision 2's netlist patch for one grade's delivered revision 1 layout.
 
 The nets that the patch reads are found by their function: every combinational net of the
-netlist is evaluated on 1,024 random input patterns (APB addresses drawn mostly from the
-register map), and each wanted term is the net whose values equal it. Nets with no wiring
+netlist is evaluated on 8,192 input patterns, every 12-bit APB address twice with all other
+inputs and register outputs random, and each wanted term is the net whose values equal it, so an
+address compare is matched on the whole address space. Nets with no wiring
 above M4 are taken first; where no such net carries apb_pwdata[3], the net behind its input
 buffer is joined, and the routing stage keeps that net's old wire and adds its branch on M2 to M4.
 
@@ -15,7 +16,7 @@ import random
 import re
 import sys
 
-WIDTH = 1024
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 SEQUENTIAL = ('DFF', 'SDF', 'ASYNC', 'ICG', 'DHL', 'DLL', 'fakeram')
 
@@ -86,10 +87,8 @@ def main():
             values[net] = generator.getrandbits(WIDTH)
         return values[net]
 
-    addresses = [0x000, 0x004, 0x010, 0x014, 0x018, 0x040, 0x044, 0x050, 0x060, 0x064, 0x068, 0x06C, 0x070,
-                 0x074] + [0x020 + 4 * index for index in range(8)]
-    chosen = [generator.choice(addresses) if generator.random() < 0.8 else generator.getrandbits(12)
-              for _ in range(WIDTH)]
+    # a net that matches a partial address compare on only some addresses would give a wrong decode
+    chosen = [index % 4096 for index in range(WIDTH)]
     for bit in range(12):
         values['apb_paddr[%d]' % bit] = sum(((address >> bit) & 1) << k for k, address in enumerate(chosen))
 
@@ -233,6 +232,20 @@ def main():
     for term, address in (('status', 0x014), ('id', 0x000), ('status_clear', 0x018)):
         if term not in found:
             found[term] = {'+': address_decode(term, address)}
+    # each decode, evaluated through its spare gates, must equal its compare on every pattern
+    kinds = {'inv': lambda a: ~a[0], 'nand2': lambda a: ~(a[0] & a[1]), 'nor2': lambda a: ~(a[0] | a[1])}
+
+    def evaluate(reference):
+        if not reference.startswith('%'):
+            return values[reference]
+        line = next(line for line in spares if line.split()[0] == reference[1:])
+        kind, pins = line.split()[1], [pin.split('=', 1)[1] for pin in line.split()[2:]]
+        return kinds[kind]([evaluate(pin) for pin in pins]) & MASK
+
+    for term in ('status', 'id', 'status_clear'):
+        if evaluate(found[term]['+'] if '+' in found[term] else found[term]['-']) != (
+                wanted[term] if '+' in found[term] else ~wanted[term] & MASK):
+            sys.exit('rev2_patch: the decode of %s differs from its address compare' % term)
     for term in ('read_access', 'out_of_reset'):
         if term not in found:
             sys.exit('rev2_patch: no net below M5 for %s' % term)
