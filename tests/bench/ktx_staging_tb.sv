@@ -6,14 +6,22 @@ module ktx_staging_tb;
 
 localparam logic [11:0] ADDRESS_CMD = 12'h010;
 localparam logic [11:0] ADDRESS_STATUS = 12'h014;
+localparam logic [11:0] ADDRESS_STATUS_CLEAR = 12'h018;
 localparam logic [11:0] ADDRESS_SECRET = 12'h020;
 localparam logic [11:0] ADDRESS_LIMIT_LO = 12'h040;
 localparam logic [11:0] ADDRESS_LIMIT_HI = 12'h044;
 localparam logic [11:0] ADDRESS_EVENT = 12'h050;
+localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h070;
+localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h074;
 
 localparam int OP_INSTALL = 1;
 localparam int OP_SET_LIMIT = 3;
+localparam int OP_CLEAR_ERRORS = 4;
 localparam int FLOW = 45;
+localparam int INTERRUPT_FLOW = 46;
+localparam int DROPPED_FLOW = 47;
+localparam int IRQ_LATENCY_CYCLES = 4;
+localparam int IRQ_HOLD_CYCLES = 20;
 localparam real PCLK_PERIOD_NS = 10.0;
 localparam int RESET_CYCLES = 4;
 localparam longint RUN_LIMIT_CYCLES = 200000;
@@ -240,6 +248,49 @@ task automatic wait_install_event(input int flow, input string step);
   end
 endtask
 
+// interrupt
+
+task automatic wait_irq_source(input int index, input bit level, input string step);
+  logic [31:0] value;
+  longint limit;
+  limit = clk_cycle + 4 * UPDATE_BOUND;
+  do apb_read(ADDRESS_IRQ_STATUS, value); while (value[index] != level && clk_cycle < limit);
+  if (value[index] != level) fail($sformatf("%s: IRQ_STATUS reads %08x, bit %0d never became %0d", step, value, index,
+                                            level));
+endtask
+
+task automatic wait_irq(input bit level, input string step);
+  repeat (IRQ_LATENCY_CYCLES) @(posedge pclk);
+  if (irq !== level) fail($sformatf("%s: irq is %b %0d pclk cycles after the IRQ_ENABLE write", step, irq,
+                                    IRQ_LATENCY_CYCLES));
+endtask
+
+task automatic hold_irq_low(input string step);
+  for (int i = 0; i < IRQ_HOLD_CYCLES; i++) begin
+    @(posedge pclk);
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq is %b", step, irq));
+      return;
+    end
+  end
+endtask
+
+// enable cycle with the source high
+task automatic check_irq_enable(input int index, input string step);
+  logic [31:0] value;
+  hold_irq_low($sformatf("%s, enable clear", step));
+  apb_write(ADDRESS_IRQ_ENABLE, 32'h1 << index);
+  wait_irq(1'b1, $sformatf("%s, enable set", step));
+  apb_read(ADDRESS_IRQ_ENABLE, value);
+  if (value != 32'h1 << index)
+    fail($sformatf("%s: IRQ_ENABLE reads %08x, written %08x", step, value, 32'h1 << index));
+  apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+  wait_irq(1'b0, $sformatf("%s, enable cleared again", step));
+  apb_read(ADDRESS_IRQ_ENABLE, value);
+  if (value != 32'h0) fail($sformatf("%s: IRQ_ENABLE reads %08x, written 0", step, value));
+  hold_irq_low($sformatf("%s, enable cleared again", step));
+endtask
+
 // plaintext stream
 
 initial begin
@@ -371,6 +422,38 @@ initial begin
   secret_busy = random_secret();
   limit_install = 64'h0000_0001_0000_0000 | 64'(random32());
   limit_busy = 64'd3;
+
+  // interrupt enables after reset
+  apb_read(ADDRESS_IRQ_ENABLE, status);
+  if (status != 32'h0) fail($sformatf("IRQ_ENABLE reads %08x after reset", status));
+  apb_read(ADDRESS_IRQ_STATUS, status);
+  if (status != 32'h0 || irq !== 1'b0) fail($sformatf("IRQ_STATUS reads %08x and irq is %b after reset", status, irq));
+
+  // error source from a record on a flow never installed
+  send_record(DROPPED_FLOW, random_plaintext(16), 8'd23);
+  wait_irq_source(1, 1, "dropped record");
+  check_irq_enable(1, "dropped record");
+  command(OP_CLEAR_ERRORS, 0);
+  wait_command_idle("CLEAR_ERRORS");
+  wait_irq_source(1, 0, "CLEAR_ERRORS");
+
+  // event source from an install event left in the queue
+  write_secret(random_secret());
+  command(OP_INSTALL, INTERRUPT_FLOW);
+  wait_command_idle("INSTALL for the event source");
+  wait_irq_source(0, 1, "install event");
+  check_irq_enable(0, "install event");
+
+  // event_lost source from an APB reset with the install event still queued
+  @(negedge pclk);
+  presetn = 0;
+  repeat (RESET_CYCLES + 2) @(posedge pclk);
+  presetn = 1;
+  repeat (4) @(posedge pclk);
+  wait_irq_source(2, 1, "APB reset with an event queued");
+  check_irq_enable(2, "APB reset with an event queued");
+  apb_write(ADDRESS_STATUS_CLEAR, 32'h4);
+  wait_irq_source(2, 0, "event_lost cleared");
 
   // flow up on its first secret
   write_secret(secret_first);
