@@ -43,3 +43,5 @@ route_13,fd0e0da,route,62.7,0,9.4,0,0,24814
 route_1250_8,fd0e0da,route,25.2,0,8.9,0,0,24969
 leakage_8,fd0e0da,leakage,5.1,0,10.1,0,0,24814
 leakage_1250_5,fd0e0da,leakage,5.1,0,8.8,0,0,24969
+rev2_4,612f9bf,rev2,5.1,0,10.1,0,0,24814
+rev2_1250_4,612f9bf,rev2,5.1,0,8.8,0,0,24969

@@ -55,22 +55,22 @@ ktx_1250_leakage,timed_endpoints,91982
 ktx_1250_leakage,wire_length_um,736236
 ktx_1250_rev2,bench_flood_update_cycles,696
 ktx_1250_rev2,bench_throughput_mbps,31932.3
-ktx_1250_rev2,bench_update_cycles,698
-ktx_1250_rev2,bench_workload_end_ns,39558.4
-ktx_1250_rev2,bench_workload_start_ns,10825.6
-ktx_1250_rev2,cell_area_um2,13500.7
+ktx_1250_rev2,bench_update_cycles,696
+ktx_1250_rev2,bench_workload_end_ns,39580.8
+ktx_1250_rev2,bench_workload_start_ns,10848
+ktx_1250_rev2,cell_area_um2,13764.5
 ktx_1250_rev2,core_area_um2,42998.2
 ktx_1250_rev2,die_area_um2,42998.2
-ktx_1250_rev2,excepted_endpoints,50410
+ktx_1250_rev2,excepted_endpoints,46790
 ktx_1250_rev2,exceptions,32
-ktx_1250_rev2,hold_slack_ns,0.010122
+ktx_1250_rev2,hold_slack_ns,0.00875
 ktx_1250_rev2,max_delays_ns,10.8
 ktx_1250_rev2,period_ns,0.8
-ktx_1250_rev2,power_mw,72.9522
-ktx_1250_rev2,setup_slack_ns,0.004999
-ktx_1250_rev2,synth_cells,86277
-ktx_1250_rev2,timed_endpoints,89448
-ktx_1250_rev2,wire_length_um,725755
+ktx_1250_rev2,power_mw,73.6771
+ktx_1250_rev2,setup_slack_ns,0.005084
+ktx_1250_rev2,synth_cells,85456
+ktx_1250_rev2,timed_endpoints,91985
+ktx_1250_rev2,wire_length_um,736622
 ktx_leakage,bench_flood_update_cycles,696
 ktx_leakage,bench_throughput_mbps,27940.8
 ktx_leakage,bench_update_cycles,696
@@ -91,19 +91,19 @@ ktx_leakage,timed_endpoints,91918
 ktx_leakage,wire_length_um,755902
 ktx_rev2,bench_flood_update_cycles,696
 ktx_rev2,bench_throughput_mbps,27940.8
-ktx_rev2,bench_update_cycles,698
-ktx_rev2,bench_workload_end_ns,44736.9
-ktx_rev2,bench_workload_start_ns,11899.4
-ktx_rev2,cell_area_um2,13393.9
+ktx_rev2,bench_update_cycles,696
+ktx_rev2,bench_workload_end_ns,44784.4
+ktx_rev2,bench_workload_start_ns,11947
+ktx_rev2,cell_area_um2,13609.5
 ktx_rev2,core_area_um2,42998.2
 ktx_rev2,die_area_um2,42998.2
-ktx_rev2,excepted_endpoints,50184
+ktx_rev2,excepted_endpoints,46566
 ktx_rev2,exceptions,32
-ktx_rev2,hold_slack_ns,0.010309
+ktx_rev2,hold_slack_ns,0.010128
 ktx_rev2,max_delays_ns,10.9143
 ktx_rev2,period_ns,0.914285
-ktx_rev2,power_mw,63.7258
-ktx_rev2,setup_slack_ns,0.00425
-ktx_rev2,synth_cells,84314
-ktx_rev2,timed_endpoints,89383
-ktx_rev2,wire_length_um,746118
+ktx_rev2,power_mw,64.3738
+ktx_rev2,setup_slack_ns,0.005062
+ktx_rev2,synth_cells,85134
+ktx_rev2,timed_endpoints,91921
+ktx_rev2,wire_length_um,756466
