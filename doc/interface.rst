@@ -116,11 +116,11 @@ offset  name              access  fields
 0x050   EVENT             RO      [31] valid, [8] kind (0 next generation derived, 1 install
                                   done), [7:0] flow. A read pops the entry. An empty queue
                                   reads 0
-0x060   ERR_STATUS        RO      [0] drop, [1] malformed, [2] pending overflow (sticky; reads 0,
-                                  since a record never finds more than one request pending)
+0x060   ERR_STATUS        RO      [0] drop, [1] malformed (sticky). [2] reads 0, since a record
+                                  never finds more than one request pending
 0x064   ERR_DROP          RO      [15:0] count (saturating), [23:16] flow of the last one counted
 0x068   ERR_MALFORMED     RO      as ERR_DROP
-0x06C   ERR_OVERFLOW      RO      as ERR_DROP
+0x06C   ERR_OVERFLOW      RO      reads 0, since a record never finds more than one request pending
 0x070   IRQ_ENABLE        RW      [0] event queue not empty, [1] any ERR_STATUS bit,
                                   [2] event_lost
 0x074   IRQ_STATUS        RO      [2:0] the raw sources, in the order of IRQ_ENABLE
@@ -207,7 +207,7 @@ SET_LIMIT        sets the sequence limit of every flow (0 disables it) for recor
                  when its first beat is taken and keeps it however long it waits,
                  and the new limit applies to every record whose first beat is
                  taken after ``cmd_busy`` falls
-CLEAR_ERRORS     clears ERR_STATUS and the three ERR registers, flow fields included
+CLEAR_ERRORS     clears ERR_STATUS, ERR_DROP and ERR_MALFORMED, flow fields included
 ===============  ==================================================================
 
 A record that carries ``tuser[31]``, or whose sequence is at least
@@ -242,8 +242,8 @@ a waiting record and other operations      commands, completions, job starts and
                                            next flag write of its flow; records of other flows
                                            wait behind it
 a malformed record and a later INSTALL     an INSTALL or RETIRE of the flow that acts after the
-                                           malformed record started is kept: the malformed error
-                                           is counted and the retire does nothing
+                                           malformed record's first beat was taken is kept: the
+                                           malformed error is counted and the retire does nothing
 INSTALL and a running derivation           the install waits for the derivation to end, then
                                            discards its result by clearing ``next_ready``. The
                                            derivation's derive event (kind 0) is still posted,
@@ -252,6 +252,10 @@ INSTALL and a queued derivation            the install replaces it
 INSTALL and a record during the install    the record is dropped and counted in ERR_DROP;
                                            the install then sets ``pending`` to 1 and the
                                            flow switches once
+INSTALL and a record taken before it       the record is dropped and counted in ERR_DROP if it
+                                           has not started when the INSTALL or RETIRE acts,
+                                           also when it starts after the install has ended; the
+                                           installed connection's first record then has sequence 0
 RETIRE and a running job                   the retire waits for the job to end
 staging write while ``cmd_busy`` is set    the register takes the new value. The command in flight
                                            keeps the values of its CMD write

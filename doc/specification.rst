@@ -78,6 +78,16 @@ sequence row from ``u_ivseq`` in one access, returns key, H and nonce
 three cycles after the request, and writes the row back with the next
 sequence number.
 
+A record belongs to its flow's connection from the moment its first beat
+is taken. An INSTALL or RETIRE that acts sends the framer a close of its
+flow, which marks every record of that flow held in the framer, from the
+input register and the descriptor queue to the record queue. The mark
+travels with the record's context request, and the context manager drops
+a marked record that has not yet started and counts it in ``ERR_DROP``.
+A record that reaches the context manager in the cycle of the close, or
+waits there for the next generation, finds the flow not valid, since an
+install job runs for hundreds of cycles.
+
 The framer issues J0 and then the counter blocks round robin to the
 lanes, each block with its record's key, and only against free entries
 of the keystream buffer, so a lane never stalls. The lanes have a fixed
@@ -244,18 +254,14 @@ flag            meaning
                 not valid are dropped
 ``live``        the generation in use
 ``next_ready``  the other generation holds keys that no record has used
-``pending``     requests not yet served, 0 or 1 (a 2-bit field)
+``pending``     a request not yet served (one bit)
 ``job``         none, queued or active, with its kind (derive or install)
 ==============  =========================================================
 
 A request is ``s_axis_tuser[31]`` on a record of a valid flow, or a
 record of a valid flow sent with sequence number at least ``limit - 1``
 (limit 0 disables the limit), where the limit is the one in force when
-the record's first beat was taken. A limit hit counts only when no
-request is left pending after the record's own switch (``pending`` -
-*sw* = 0), which holds at every record start, because a record that
-finds a request pending waits for its switch. Both in one record count
-once. The
+the record's first beat was taken. Both in one record count once. The
 request is counted in the carrying record's own read-modify-write, after
 that record's generation is chosen, so the next record of the flow sees
 it however closely it follows. A record that carries the request is
@@ -264,7 +270,7 @@ KeyUpdate message.
 
 A record start with ``pending`` above 0 and ``next_ready`` set switches:
 it uses the other generation with sequence 0, flips ``live``, clears
-``next_ready``, takes one from ``pending`` and queues the derivation of
+``next_ready``, clears ``pending`` and queues the derivation of
 the next generation. A record start with ``pending`` above 0 and
 ``next_ready`` clear waits: the sequencer keeps the record, writes
 nothing for it and lets every other operation go ahead, and starts it
@@ -288,18 +294,15 @@ operation's effect. *sw* is (``pending`` != 0 and ``next_ready``) and
 ===================  ==========================  =====================================================
 operation            condition                   effect
 ===================  ==========================  =====================================================
-record start         not ``valid``               record dropped, drop error counted, no flag or
-                                                 sequence change
+record start         not ``valid``, or marked    record dropped, drop error counted, no flag or
+                     by a close                  sequence change
 record start         ``valid``, ``pending`` 1,   waits, no flag, sequence or macro write, and starts
                      ``next_ready`` clear        again after the next flag write of its flow
 record start         ``valid``, otherwise        generation ``live`` XOR *sw*; sequence used is 0 if
                                                  *sw*, else the stored one; stored sequence becomes
-                                                 the used one plus 1; ``pending`` becomes
-                                                 ``pending`` - *sw* + *req*; if *sw*: ``live`` flips,
-                                                 ``next_ready`` cleared, derive job queued. A
-                                                 ``tuser[31]`` request that finds ``pending`` - *sw*
-                                                 = 3 would count a pending overflow error, which the
-                                                 wait above makes unreachable
+                                                 the used one plus 1; ``pending`` becomes *req*; if
+                                                 *sw*: ``live`` flips, ``next_ready`` cleared, derive
+                                                 job queued
 key schedule start   job queued                  job active, secret read, results go to generation
                                                  not ``live``; queued jobs start round robin in flow
                                                  order, from the flow after the last one started
@@ -314,7 +317,7 @@ INSTALL              job active: waits           ``valid``, ``pending`` and ``ne
 RETIRE               job active: waits           ``valid``, ``next_ready``, ``pending`` cleared,
                                                  queued job removed
 malformed record     job active: waits           as RETIRE, unless an INSTALL or RETIRE of the flow
-                                                 has acted since the record started; the malformed
+                                                 has acted since its first beat was taken; the malformed
                                                  error is counted either way
 SET_LIMIT                                        limit written (one 64-bit limit for all flows),
                                                  applied to records accepted after the command: each
@@ -401,14 +404,13 @@ event slot, so key updates do not depend on how fast software reads
 events. The core sends an event only while the APB queue has room: it
 holds 8 credits and gets one back for each EVENT read.
 
-Errors are never events. Each kind (dropped record, malformed record,
-pending overflow) has a sticky bit and a saturating 16-bit counter with
+Errors are never events. Each kind (dropped record, malformed record)
+has a sticky bit and a saturating 16-bit counter with
 the flow of the last one counted, so a flood of bad records can neither
 stall the key schedule nor lose a completion. A drop for length is
 counted at the record's first beat and one for a flow that is not valid
 at the record's start, so the two can be counted out of arrival order.
-A pending overflow can no longer occur, since a record with a request
-pending waits for its switch, so its bit and counter stay 0. The error state is mirrored to
+The error state is mirrored to
 the APB side continuously.
 
 Faults
@@ -435,9 +437,8 @@ will see a gap in the sequence or data it cannot use. The flow is
 retired after the record's last block is encrypted, and a record of the
 flow that starts before then is sent on its keys. The retire belongs to
 the record's connection: if an INSTALL or RETIRE of the flow has acted
-since the record started, the context manager sends the framer a close
-of the flow, the framer marks every started record of that flow, and the
-malformed report of a marked record retires nothing.
+since its first beat was taken, the framer has marked it (section Record
+path), and its malformed report retires nothing.
 
 Clocks and resets
 -----------------

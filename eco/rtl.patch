@@ -1,15 +1,15 @@
 --- a/rtl/ktx_regs.v
 +++ b/rtl/ktx_regs.v
-@@ -54,7 +54,7 @@
+@@ -52,7 +52,7 @@
  localparam ADDR_IRQ_ENABLE    = 12'h070;
  localparam ADDR_IRQ_STATUS    = 12'h074;
  
 -localparam ID_VALUE    = 32'h4B545801;
 +localparam ID_VALUE    = 32'h4B545802;
  localparam CREDITS     = 4'd8;
- localparam MIRROR_BITS = 76;
+ localparam MIRROR_BITS = 51;
  localparam CMD_BITS    = 331;
-@@ -103,6 +103,7 @@
+@@ -107,6 +107,7 @@
  reg [63:0]  limit;
  reg [2:0]   irq_enable;
  reg         event_lost;
@@ -17,7 +17,7 @@
  
  // staging, not reset
  wire secret_write;
-@@ -366,6 +367,16 @@
+@@ -373,6 +374,16 @@
          event_lost <= 1'b0;
  end
  
@@ -34,7 +34,7 @@
  // interrupt
  wire [2:0] irq_status;
  reg        irq_flop;
-@@ -402,7 +413,7 @@
+@@ -409,7 +420,7 @@
          ADDR_CMD:
              read_only = 1'b0;
          ADDR_STATUS:

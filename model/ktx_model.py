@@ -10,7 +10,6 @@ import hmac
 
 FLOWS = 256
 MAX_LENGTH = 16384
-PENDING_MAX = 3
 
 
 # aes-128
@@ -284,8 +283,8 @@ class Engine:
     def reset(self):
         self.flows = [Flow() for _ in range(FLOWS)]
         self.limit = 0
-        self.error_counts = {"drop": 0, "malformed": 0, "overflow": 0}
-        self.error_flows = {"drop": 0, "malformed": 0, "overflow": 0}
+        self.error_counts = {"drop": 0, "malformed": 0}
+        self.error_flows = {"drop": 0, "malformed": 0}
         self.events = []
 
     def _count_error(self, kind, flow):
@@ -374,16 +373,14 @@ class Engine:
             self._count_error("drop", flow)
             return None
 
-        switch = state.pending != 0 and state.next_ready
+        if state.pending and not state.next_ready:
+            raise RuntimeError("the record waits until the next generation is derived")
+        switch = state.pending != 0
         generation = state.live ^ int(switch)
         sequence = 0 if switch else state.sequence
         state.sequence = (sequence + 1) & ((1 << 64) - 1)
-        remaining = state.pending - int(switch)
-        at_limit = self.limit != 0 and sequence >= self.limit - 1 and remaining == 0
-        request = update or at_limit
-        if update and remaining == PENDING_MAX:
-            self._count_error("overflow", flow)
-        state.pending = min(remaining + int(request), PENDING_MAX)
+        at_limit = self.limit != 0 and sequence >= self.limit - 1
+        state.pending = int(update or at_limit)
         if switch:
             state.live ^= 1
             state.next_ready = False

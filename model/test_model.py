@@ -108,21 +108,27 @@ def check_record_rules(failures):
     if record != bytes.fromhex("1703030039") + ciphertext + tag:
         failures.append("record framing does not match header, nonce and AES-GCM")
 
-    # a switch restarts the sequence and the next derivation follows the chain
+    # a switch restarts the sequence, the record after a KeyUpdate waits for the next generation and
+    # switches, and the next derivation follows the chain
     engine = model.Engine()
     secret = bytes(range(32))
     engine.install(5, secret)
     engine.complete_job(5)
     first = engine.record(5, 23, 3, True, plaintext=b"abc")
-    second = engine.record(5, 23, 3, False, plaintext=b"abc")
+    try:
+        engine.record(5, 23, 3, False, plaintext=b"abc")
+        failures.append("the record after a KeyUpdate does not wait for the next generation")
+    except RuntimeError:
+        pass
     engine.complete_job(5)
+    second = engine.record(5, 23, 3, False, plaintext=b"abc")
     third = engine.record(5, 23, 3, False, plaintext=b"abc")
-    expected = [(1, 0), (1, 1), (0, 0)]
+    expected = [(1, 0), (0, 0), (0, 1)]
     got = [(out.generation, out.sequence) for out in (first, second, third)]
     if got != expected:
         failures.append(f"generations and sequences {got}, expected {expected}")
     updated = model.TrafficKeys(model.next_secret(secret))
-    if third.record != model.seal_record(updated, 0, 23, b"abc"):
+    if second.record != model.seal_record(updated, 0, 23, b"abc"):
         failures.append("record after the update does not use the next secret")
 
 

@@ -72,6 +72,7 @@ wire         ctx_req_ready;
 wire [7:0]   ctx_req_flow;
 wire         ctx_req_update;
 wire [65:0]  ctx_req_limit;
+wire         ctx_req_stale;
 wire [65:0]  limit_terms;
 wire         bad_stale;
 wire         close_valid;
@@ -122,13 +123,11 @@ wire [7:0]   evt_flow;
 wire         evt_kind;
 
 // error state
-wire [2:0]   err_status;
+wire [1:0]   err_status;
 wire [15:0]  err_drop_count;
 wire [7:0]   err_drop_flow;
 wire [15:0]  err_mal_count;
 wire [7:0]   err_mal_flow;
-wire [15:0]  err_ovf_count;
-wire [7:0]   err_ovf_flow;
 
 // lanes
 wire [LANES-1:0]      lane_in_valid;
@@ -188,9 +187,7 @@ ktx_regs #(
     .err_drop_count (err_drop_count),
     .err_drop_flow  (err_drop_flow),
     .err_mal_count  (err_mal_count),
-    .err_mal_flow   (err_mal_flow),
-    .err_ovf_count  (err_ovf_count),
-    .err_ovf_flow   (err_ovf_flow)
+    .err_mal_flow   (err_mal_flow)
 );
 
 ktx_context u_context (
@@ -202,6 +199,7 @@ ktx_context u_context (
     .ctx_req_flow   (ctx_req_flow),
     .ctx_req_update (ctx_req_update),
     .ctx_req_limit  (ctx_req_limit),
+    .ctx_req_stale  (ctx_req_stale),
     .ctx_rsp_valid  (ctx_rsp_valid),
     .ctx_rsp_drop   (ctx_rsp_drop),
     .ctx_rsp_gen    (ctx_rsp_gen),
@@ -244,9 +242,7 @@ ktx_context u_context (
     .err_drop_count (err_drop_count),
     .err_drop_flow  (err_drop_flow),
     .err_mal_count  (err_mal_count),
-    .err_mal_flow   (err_mal_flow),
-    .err_ovf_count  (err_ovf_count),
-    .err_ovf_flow   (err_ovf_flow)
+    .err_mal_flow   (err_mal_flow)
 );
 
 // key schedule
@@ -313,6 +309,7 @@ ktx_framer #(
     .ctx_req_flow     (ctx_req_flow),
     .ctx_req_update   (ctx_req_update),
     .ctx_req_limit    (ctx_req_limit),
+    .ctx_req_stale    (ctx_req_stale),
     .limit_terms      (limit_terms),
     .ctx_rsp_valid    (ctx_rsp_valid),
     .ctx_rsp_drop     (ctx_rsp_drop),

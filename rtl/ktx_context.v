@@ -8,6 +8,7 @@ module ktx_context (
     input  wire [7:0]   ctx_req_flow,
     input  wire         ctx_req_update,
     input  wire [65:0]  ctx_req_limit,
+    input  wire         ctx_req_stale,
     output reg          ctx_rsp_valid,
     output reg          ctx_rsp_drop,
     output reg          ctx_rsp_gen,
@@ -51,13 +52,11 @@ module ktx_context (
     output reg  [7:0]   evt_flow,
     output reg          evt_kind,
 
-    output reg  [2:0]   err_status,
+    output reg  [1:0]   err_status,
     output reg  [15:0]  err_drop_count,
     output reg  [7:0]   err_drop_flow,
     output reg  [15:0]  err_mal_count,
-    output reg  [7:0]   err_mal_flow,
-    output reg  [15:0]  err_ovf_count,
-    output reg  [7:0]   err_ovf_flow
+    output reg  [7:0]   err_mal_flow
 );
 
 localparam CTX_LAT = 3;
@@ -82,11 +81,11 @@ localparam F_VALID   = 0;
 localparam F_LIVE    = 1;
 localparam F_READY   = 2;
 localparam F_PENDING = 3;
-localparam F_JOB     = 5;
-localparam F_KIND    = 7;
-localparam F_DERIVED = 8;
-localparam F_INSTALL = 9;
-localparam FW        = 10;
+localparam F_JOB     = 4;
+localparam F_KIND    = 6;
+localparam F_DERIVED = 7;
+localparam F_INSTALL = 8;
+localparam FW        = 9;
 
 // lowest set bit, as a tree: {found, index}
 function [8:0] first_set;
@@ -139,7 +138,7 @@ wire         set_install;
 wire         d_valid;
 wire         d_live;
 wire         d_ready;
-wire [1:0]   d_pending;
+wire         d_pending;
 wire [1:0]   d_job;
 wire         d_kind;
 wire         event_clear;
@@ -180,7 +179,7 @@ generate
                         if (we_ready)
                             bank_flags[FW*slot+F_READY] <= d_ready;
                         if (we_pending)
-                            bank_flags[FW*slot+F_PENDING +: 2] <= d_pending;
+                            bank_flags[FW*slot+F_PENDING] <= d_pending;
                         if (we_job)
                             bank_flags[FW*slot+F_JOB +: 2] <= d_job;
                         if (we_kind)
@@ -313,6 +312,7 @@ reg           update_q;
 reg  [65:0]   rec_limit_q;
 reg           rec_wait_q;
 reg           rec_sleep_q;
+reg           rec_closed_q;
 reg  [7:0]    wait_flow;
 reg           hold_q;
 reg           cmd_seen_q;
@@ -434,9 +434,13 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
+    // the framer marks a record taken before an INSTALL or RETIRE of its flow that acted since, and
+    // drops it here. The flow stays not valid for the whole install job after the command, so a
+    // record that reaches the sequencer or waits in it over that time is dropped as well
     if (take_record && !rec_wait_q) begin
         update_q <= ctx_req_update;
         rec_limit_q <= ctx_req_limit;
+        rec_closed_q <= ctx_req_stale;
     end
     if (record_last)
         wait_flow <= op_flow;
@@ -561,22 +565,18 @@ wire          rec_gen;
 wire [63:0]   rec_seq;
 wire [63:0]   rec_seq_used;
 wire          rec_limit_hit;
-wire [1:0]    rec_left;
 wire          rec_request;
-wire          rec_overflow;
 wire          rec_queue;
 
-assign rec_valid = flags_q[F_VALID];
-assign rec_hold = rec_valid && flags_q[F_PENDING +: 2] != 2'd0 && !flags_q[F_READY];
-assign rec_switch = rec_valid && flags_q[F_PENDING +: 2] != 2'd0 && flags_q[F_READY];
+assign rec_valid = flags_q[F_VALID] && !rec_closed_q;
+assign rec_hold = rec_valid && flags_q[F_PENDING] && !flags_q[F_READY];
+assign rec_switch = rec_valid && flags_q[F_PENDING] && flags_q[F_READY];
 assign rec_gen = flags_q[F_LIVE] ^ rec_switch;
 assign rec_seq = ivseq_rdata[255:192];
 assign rec_seq_used = rec_switch ? 64'd0 : rec_seq;
 // the limit in force when the record's first beat was taken
 assign rec_limit_hit = rec_limit_q[65] && (rec_switch ? rec_limit_q[64] : rec_seq >= rec_limit_q[63:0]);
-assign rec_left = flags_q[F_PENDING +: 2] - {1'b0, rec_switch};
-assign rec_request = update_q || rec_limit_hit && rec_left == 2'd0;
-assign rec_overflow = update_q && rec_left == 2'd3;
+assign rec_request = update_q || rec_limit_hit;
 assign rec_queue = rec_switch && flags_q[F_JOB +: 2] == JOB_NONE;
 
 // response from the read registers, which hold until the next read
@@ -624,7 +624,7 @@ wire cmd_flags;
 assign cmd_install = take_cmd && cmd_install_q;
 assign cmd_flags = take_cmd && cmd_needs_idle;
 
-// records of the flow that started before an INSTALL or RETIRE acted belong to the closed connection
+// records of the flow taken before an INSTALL or RETIRE acted belong to the closed connection
 always @(posedge clk) begin
     if (!rst_n)
         close_valid <= 1'b0;
@@ -652,8 +652,7 @@ assign d_live = rec_gen;
 assign we_ready = record_last && rec_switch || done_last || cmd_flags || bad_retire;
 assign d_ready = done_last;
 assign we_pending = record_last || done_last && act_kind || cmd_flags || bad_retire;
-assign d_pending = record_last ? (rec_left == 2'd3 ? 2'd3 : rec_left + {1'b0, rec_request}) :
-                   done_last ? 2'd1 : 2'd0;
+assign d_pending = record_last ? rec_request : done_last;
 assign we_job = record_last && rec_queue || done_last || cmd_flags || bad_retire || take_start;
 assign d_job = record_last || cmd_install ? JOB_QUEUED :
                take_start ? JOB_ACTIVE : JOB_NONE;
@@ -742,31 +741,25 @@ end
 // errors; a clear in the cycle of a new error keeps the new one
 wire        clear_errors;
 wire        rec_drop;
-wire        rec_ovf;
 wire [1:0]  drop_increment;
 wire [16:0] drop_sum;
 wire [15:0] drop_next;
 wire [15:0] mal_next;
-wire [15:0] ovf_next;
 
 assign clear_errors = take_cmd && cmd_clear_q;
 assign rec_drop = record_last && !rec_valid;
-assign rec_ovf = record_last && rec_valid && !rec_hold && rec_overflow;
 assign drop_increment = {1'b0, drop_valid} + {1'b0, rec_drop};
 assign drop_sum = {1'b0, err_drop_count} + {15'd0, drop_increment};
 assign drop_next = drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
 assign mal_next = err_mal_count == 16'hFFFF ? 16'hFFFF : err_mal_count + 16'd1;
-assign ovf_next = err_ovf_count == 16'hFFFF ? 16'hFFFF : err_ovf_count + 16'd1;
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        err_status <= 3'd0;
+        err_status <= 2'd0;
         err_drop_count <= 16'd0;
         err_drop_flow <= 8'd0;
         err_mal_count <= 16'd0;
         err_mal_flow <= 8'd0;
-        err_ovf_count <= 16'd0;
-        err_ovf_flow <= 8'd0;
     end else begin
         if (drop_increment != 2'd0) begin
             err_status[0] <= 1'b1;
@@ -786,16 +779,6 @@ always @(posedge clk) begin
             err_status[1] <= 1'b0;
             err_mal_flow <= 8'd0;
             err_mal_count <= 16'd0;
-        end
-
-        if (rec_ovf) begin
-            err_status[2] <= 1'b1;
-            err_ovf_flow <= op_flow;
-            err_ovf_count <= ovf_next;
-        end else if (clear_errors) begin
-            err_status[2] <= 1'b0;
-            err_ovf_flow <= 8'd0;
-            err_ovf_count <= 16'd0;
         end
     end
 end

@@ -22,6 +22,7 @@ module ktx_framer #(
   output reg  [7:0]            ctx_req_flow,
   output reg                   ctx_req_update,
   output reg  [65:0]           ctx_req_limit,
+  output reg                   ctx_req_stale,
   input  wire [65:0]           limit_terms,
   input  wire                  ctx_rsp_valid,
   input  wire                  ctx_rsp_drop,
@@ -84,6 +85,7 @@ module ktx_framer #(
   wire [14:0]  desc_length;
   wire         desc_update;
   wire [65:0]  desc_limit;
+  wire         desc_closed;
   wire         desc_pop;
 
   ktx_framer_in #(
@@ -99,6 +101,8 @@ module ktx_framer #(
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .limit_terms(limit_terms),
+    .close_valid(close_valid),
+    .close_flow(close_flow),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_end(beat_end),
@@ -110,6 +114,7 @@ module ktx_framer #(
     .desc_length(desc_length),
     .desc_update(desc_update),
     .desc_limit(desc_limit),
+    .desc_closed(desc_closed),
     .desc_pop(desc_pop),
     .drop_valid(drop_valid),
     .drop_flow(drop_flow)
@@ -205,16 +210,28 @@ module ktx_framer #(
     end
   end
 
-  // a record whose context has come back has started, and an INSTALL or RETIRE of its flow acting
-  // after that closes its connection, so that its malformed report retires nothing
+  // an INSTALL or RETIRE of the flow that acts after a record's first beat was taken closes the
+  // record's connection: the context manager drops the record if it has not started, and the
+  // malformed report of a started one retires nothing
+  wire load_closed = desc_closed || close_valid && close_flow == desc_flow;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ctx_req_stale <= 1'b0;
+    else if (req_load)
+      ctx_req_stale <= load_closed;
+    else if (ctx_req_valid && close_valid && close_flow == ctx_req_flow)
+      ctx_req_stale <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cq_stale <= 2'b00;
     end else begin
       for (e = 0; e < 2; e = e + 1) begin
         if (req_load && cq_alloc_ptr == e[0])
-          cq_stale[e] <= 1'b0;
-        else if (close_valid && close_flow == cq_flow[e] && (cq_ready[e] || ctx_rsp_valid && cq_fill_ptr == e[0]))
+          cq_stale[e] <= load_closed;
+        else if (close_valid && close_flow == cq_flow[e] && cq_alloc[e])
           cq_stale[e] <= 1'b1;
       end
     end

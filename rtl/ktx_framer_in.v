@@ -11,6 +11,8 @@ module ktx_framer_in #(
   input  wire         s_axis_tvalid,
   output reg          s_axis_tready,
   input  wire [65:0]  limit_terms,
+  input  wire         close_valid,
+  input  wire [7:0]   close_flow,
   output wire         beat_valid,
   output wire [127:0] beat_data,
   output wire         beat_end,
@@ -22,6 +24,7 @@ module ktx_framer_in #(
   output wire [14:0]  desc_length,
   output wire         desc_update,
   output wire [65:0]  desc_limit,
+  output wire         desc_closed,
   input  wire         desc_pop,
   output reg          drop_valid,
   output reg  [7:0]   drop_flow
@@ -129,19 +132,57 @@ module ktx_framer_in #(
     .level(beat_level)
   );
 
-  ktx_fifo #(
-    .WIDTH(98),
-    .DEPTH(DESC_DEPTH)
-  ) u_descs (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(desc_push),
-    .push_data({limit_terms, in_user[31], user_length, in_user[15:8], in_user[7:0]}),
-    .pop(desc_pop),
-    .head({desc_limit, desc_update, desc_length, desc_type, desc_flow}),
-    .empty(desc_empty),
-    .level(desc_level)
-  );
+  // descriptor queue; a record is tied to its flow's connection when its first beat is taken, so an
+  // INSTALL or RETIRE of the flow acting after that marks its descriptor
+  localparam integer DESC_LAST_ENTRY = DESC_DEPTH - 1;
+  localparam [DW-1:0] DESC_LAST = DESC_LAST_ENTRY[DW-1:0];
+
+  reg [97:0]           desc_entry [0:DESC_DEPTH-1];
+  reg [DESC_DEPTH-1:0] desc_mark;
+  reg [DW-1:0]         desc_write_ptr;
+  reg [DW-1:0]         desc_read_ptr;
+  reg [DW:0]           desc_count;
+  integer              d;
+
+  assign {desc_limit, desc_update, desc_length, desc_type, desc_flow} = desc_entry[desc_read_ptr];
+  assign desc_closed = desc_mark[desc_read_ptr];
+  assign desc_empty = (desc_count == 0);
+  assign desc_level = desc_count;
+
+  always @(posedge clk) begin
+    if (desc_push)
+      desc_entry[desc_write_ptr] <= {limit_terms, in_user[31], user_length, in_user[15:8], in_user[7:0]};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      desc_mark <= {DESC_DEPTH{1'b0}};
+    end else begin
+      for (d = 0; d < DESC_DEPTH; d = d + 1) begin
+        if (desc_push && desc_write_ptr == d[DW-1:0])
+          desc_mark[d] <= close_valid && close_flow == in_user[7:0];
+        else if (close_valid && close_flow == desc_entry[d][7:0])
+          desc_mark[d] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      desc_write_ptr <= {DW{1'b0}};
+      desc_read_ptr <= {DW{1'b0}};
+      desc_count <= {(DW+1){1'b0}};
+    end else begin
+      if (desc_push)
+        desc_write_ptr <= (desc_write_ptr == DESC_LAST) ? {DW{1'b0}} : desc_write_ptr + 1'b1;
+      if (desc_pop)
+        desc_read_ptr <= (desc_read_ptr == DESC_LAST) ? {DW{1'b0}} : desc_read_ptr + 1'b1;
+      if (desc_push && !desc_pop)
+        desc_count <= desc_count + 1'b1;
+      else if (desc_pop && !desc_push)
+        desc_count <= desc_count - 1'b1;
+    end
+  end
 
   assign beat_valid = !beat_empty;
   assign desc_valid = !desc_empty;

@@ -29,13 +29,11 @@ module ktx_regs #(
     input  wire [7:0]   evt_flow,
     input  wire         evt_kind,
 
-    input  wire [2:0]   err_status,
+    input  wire [1:0]   err_status,
     input  wire [15:0]  err_drop_count,
     input  wire [7:0]   err_drop_flow,
     input  wire [15:0]  err_mal_count,
-    input  wire [7:0]   err_mal_flow,
-    input  wire [15:0]  err_ovf_count,
-    input  wire [7:0]   err_ovf_flow
+    input  wire [7:0]   err_mal_flow
 );
 
 localparam ADDR_ID            = 12'h000;
@@ -56,7 +54,7 @@ localparam ADDR_IRQ_STATUS    = 12'h074;
 
 localparam ID_VALUE    = 32'h4B545801;
 localparam CREDITS     = 4'd8;
-localparam MIRROR_BITS = 76;
+localparam MIRROR_BITS = 51;
 localparam CMD_BITS    = 331;
 
 // resets seen across the clocks
@@ -292,7 +290,7 @@ ktx_handshake #(
     .src_rst_n (core_side_rst_n),
     .src_valid (1'b1),
     .src_ready (),
-    .src_data  ({lost_core, err_ovf_flow, err_ovf_count, err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status}),
+    .src_data  ({lost_core, err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status}),
     .src_done  (),
     .dst_clk   (pclk),
     .dst_rst_n (apb_side_rst_n),
@@ -379,7 +377,7 @@ end
 wire [2:0] irq_status;
 reg        irq_flop;
 
-assign irq_status = {event_lost, mirror[2:0] != 3'd0, queue_level != 4'd0};
+assign irq_status = {event_lost, mirror[1:0] != 2'd0, queue_level != 4'd0};
 
 always @(posedge pclk) begin
     if (!apb_rst_n)
@@ -436,13 +434,13 @@ always @(*) begin
         ADDR_EVENT:
             read_data = queue_level != 4'd0 ? {1'b1, 22'd0, queue_head_entry} : 32'd0;
         ADDR_ERR_STATUS:
-            read_data = {29'd0, mirror[2:0]};
+            read_data = {30'd0, mirror[1:0]};
         ADDR_ERR_DROP:
-            read_data = {8'd0, mirror[26:19], mirror[18:3]};
+            read_data = {8'd0, mirror[25:18], mirror[17:2]};
         ADDR_ERR_MALFORMED:
-            read_data = {8'd0, mirror[50:43], mirror[42:27]};
+            read_data = {8'd0, mirror[49:42], mirror[41:26]};
         ADDR_ERR_OVERFLOW:
-            read_data = {8'd0, mirror[74:67], mirror[66:51]};
+            read_data = 32'd0;
         ADDR_IRQ_ENABLE: begin
             read_data = {29'd0, irq_enable};
             read_only = 1'b0;

@@ -96,14 +96,13 @@ to = [
     "u_context.close_valid*", "u_context.cmd_active_q*", "u_context.cmd_clear_q*", "u_context.cmd_install_q*",
     "u_context.cmd_limit_q*", "u_context.cmd_retire_q*", "u_context.cmd_seen_q*", "u_context.cmd_started_q*",
     "u_context.ctx_rsp_valid*", "u_context.err_drop_count*", "u_context.err_drop_flow*",
-    "u_context.err_mal_count*", "u_context.err_mal_flow*", "u_context.err_ovf_count*", "u_context.err_ovf_flow*",
-    "u_context.err_status*", "u_context.evt_gap_q*", "u_context.evt_valid*", "u_context.flag_bank[*].bank_flags*",
+    "u_context.err_mal_count*", "u_context.err_mal_flow*", "u_context.err_status*", "u_context.evt_gap_q*", "u_context.evt_valid*", "u_context.flag_bank[*].bank_flags*",
     "u_context.guard_q*", "u_context.hold_q*", "u_context.job_valid*", "u_context.limit_borrow*",
     "u_context.limit_last*", "u_context.limit_on*", "u_context.limit_one*", "u_context.limit_value*",
     "u_context.phase*", "u_context.rec_sleep_q*", "u_context.rec_wait_q*", "u_context.scan_valid_q*",
     "u_framer.cq_alloc*", "u_framer.cq_alloc_ptr*", "u_framer.cq_fill_ptr*", "u_framer.cq_hashed*",
     "u_framer.cq_head*", "u_framer.cq_issued*", "u_framer.cq_ready*", "u_framer.cq_stale*",
-    "u_framer.ctx_req_valid*", "u_framer.ds_active*", "u_framer.ds_count*", "u_framer.ds_left*",
+    "u_framer.ctx_req_stale*", "u_framer.ctx_req_valid*", "u_framer.ds_active*", "u_framer.ds_count*", "u_framer.ds_left*",
     "u_framer.issue_slot*", "u_framer.issue_valid*", "u_framer.lane_ptr*", "u_framer.rec_hash_done*",
     "u_framer.rec_out_done*", "u_framer.rec_stale*", "u_framer.rec_valid*", "u_framer.rec_write_ptr*",
     "u_framer.rec_xor_done*", "u_framer.ret_valid*", "u_framer.slot_busy*", "u_framer.slot_ct*",
@@ -113,7 +112,8 @@ to = [
     "u_framer.u_hash.tag_valid*", "u_framer.u_hash.unit_idle*", "u_framer.u_in.drop_valid*",
     "u_framer.u_in.in_valid*", "u_framer.u_in.rec_open*", "u_framer.u_in.s_axis_tready*",
     "u_framer.u_in.u_beats.count*", "u_framer.u_in.u_beats.read_ptr*", "u_framer.u_in.u_beats.write_ptr*",
-    "u_framer.u_in.u_descs.count*", "u_framer.u_in.u_descs.read_ptr*", "u_framer.u_in.u_descs.write_ptr*",
+    "u_framer.u_in.desc_count*", "u_framer.u_in.desc_mark*", "u_framer.u_in.desc_read_ptr*",
+    "u_framer.u_in.desc_write_ptr*",
     "u_framer.u_out.m_axis_tvalid*", "u_framer.u_out.rec_ptr*", "u_framer.u_out.skid_valid*",
     "u_framer.u_out.slice.entry_side[*]*", "u_framer.u_out.slice.read_ptr*", "u_framer.u_out.slice.write_ptr*",
     "u_framer.u_out.slot_ptr*", "u_framer.u_out.state*", "u_framer.u_out.unit*", "u_framer.u_xor.bad_valid*",

@@ -15,6 +15,7 @@ localparam logic [11:0] ADDRESS_ERR_DROP = 12'h064;
 localparam logic [11:0] ADDRESS_ERR_MALFORMED = 12'h068;
 
 localparam int OP_INSTALL = 1;
+localparam int OP_RETIRE = 2;
 localparam int OP_SET_LIMIT = 3;
 localparam int OP_CLEAR_ERRORS = 4;
 localparam int KIND_DERIVE = 0;
@@ -27,11 +28,17 @@ localparam int FLOW_EARLY_END = 21;
 localparam int FLOW_FULL_SIZE = 26;
 localparam int FLOW_LATE_LIMIT = 31;
 localparam int FLOW_OTHER = 32;
+localparam int FLOW_STALLED = 41;
+localparam int FLOW_STALLED_OTHER = 42;
+localparam int FLOW_REPLACED = 43;
+localparam int FLOW_REPLACED_OTHER = 44;
 
 localparam int UPDATE_BOUND = 1400;
 localparam int EVENT_WAIT = 7000;
 localparam int DERIVATION_MINIMUM = 600;
 localparam int LIMIT_COMMAND_DELAY = 860;
+localparam int INSTALL_COMMAND_DELAY = 800;
+localparam int READY_DELAY = 200;
 localparam longint RUN_LIMIT_CYCLES = 300000;
 localparam real PCLK_PERIOD_NS = 10.0;
 
@@ -300,6 +307,12 @@ function automatic void model_install_done(input int flow);
   flows[flow].pending = 1;
 endfunction
 
+function automatic void model_retire(input int flow);
+  ensure_flow(flow);
+  flows[flow].valid = 0;
+  flows[flow].pending = 0;
+endfunction
+
 // records
 
 class record_item;
@@ -324,6 +337,7 @@ endclass
 
 record_item drive_queue [$];
 record_item expected_outputs [$];
+record_item dropped_records [$];
 int records_sent;
 int records_matched;
 
@@ -430,6 +444,14 @@ function automatic void send(input record_item record);
   expected_outputs.push_back(record);
 endfunction
 
+// driven but left out of the model, since the block must drop it
+function automatic void send_dropped(input record_item record);
+  ensure_flow(record.flow);
+  record.generation = flows[record.flow].live;
+  drive_queue.push_back(record);
+  dropped_records.push_back(record);
+endfunction
+
 // plaintext stream
 
 record_item driven;
@@ -515,6 +537,16 @@ function automatic void check_output();
       break;
     end
   if (index < 0) begin
+    foreach (dropped_records[i])
+      if (dropped_records[i].flow == int'(output_user[7:0]) && dropped_records[i].length + 17 == length_field) begin
+        record = dropped_records[i];
+        dropped_records.delete(i);
+        fail($sformatf("%s (%0d bytes, first beat taken at cycle %0d) left %s; it must be dropped", record.name,
+                       record.length, record.accepted, describe_output(record)));
+        // its switch took the derive event that the model gives the next record
+        if (output_user[8] != record.generation) expect_event(record.flow, KIND_DERIVE);
+        return;
+      end
     fail($sformatf("an output record of flow %0d with length field %0d matches no record sent", output_user[7:0],
                    length_field));
     return;
@@ -860,6 +892,102 @@ task automatic case_late_limit();
   check_errors(0, 0, 0);
 endtask
 
+// case 4: an INSTALL, or a RETIRE and an INSTALL, while a record of the flow waits behind stalled outputs
+
+function automatic bit event_expected(input int flow, input int kind);
+  if (event_ledger.exists(flow))
+    for (int i = 0; i < event_ledger[flow].size(); i++) if (event_ledger[flow][i] == kind) return 1;
+  return 0;
+endfunction
+
+// R is taken before the commands but can start only after m_axis_tready
+// rises, by which time the flow is valid again on the new keys. It belongs
+// to the old connection, so it must be dropped, and N is the new
+// connection's first record.
+task automatic case_stalled_install(input int flow, input int other, input bit retire_first);
+  record_item r, n;
+  logic [255:0] secret;
+  logic [31:0] value;
+  longint command_cycle, write_cycle, event_cycle, ready_cycle;
+  bit installed;
+  current_case = retire_first ? "case 4b" : "case 4a";
+  clear_errors();
+  install(flow, random_secret());
+  install(other, random_secret());
+  await_events(EVENT_WAIT);
+  model_install_done(flow);
+  model_install_done(other);
+
+  send(make_record("record F0", flow, 15, 0, 8'd23));
+  wait_outputs(2 * UPDATE_BOUND);
+  await_events(EVENT_WAIT);
+
+  // stalled outputs
+  @(negedge clk);
+  m_axis_tready = 1'b0;
+  send(make_record("record G1", other, 100, 0, 8'd23));
+  send(make_record("record G2", other, 1, 0, 8'd23));
+  send(make_record("record G3", other, 9, 0, 8'd23));
+  send(make_record("record G4", other, 16, 0, 8'd23));
+  r = make_record("record R", flow, 7, 0, 8'd23);
+  send_dropped(r);
+  wait_taken(r, 1, 500);
+  apb_read(ADDRESS_ERR_DROP, value);
+  if (value != 0) fail($sformatf("ERR_DROP reads %08x before the commands, expected 0", value));
+  if (r.accepted >= 0) while (clk_cycle < r.accepted + INSTALL_COMMAND_DELAY) @(posedge clk);
+
+  // commands
+  secret = random_secret();
+  @(posedge pclk);
+  if (retire_first) begin
+    command(OP_RETIRE, flow);
+    command_cycle = clk_cycle;
+    model_retire(flow);
+    wait_command_idle();
+  end
+  write_secret(secret);
+  command(OP_INSTALL, flow);
+  write_cycle = clk_cycle;
+  if (!retire_first) command_cycle = write_cycle;
+  model_install(flow, secret);
+  if (r.accepted < 0 || r.accepted >= command_cycle)
+    fail("record R's first beat was not taken before the first command was written");
+
+  // install event with the outputs still stopped
+  while (event_expected(flow, KIND_INSTALL) && clk_cycle < write_cycle + UPDATE_BOUND) read_event();
+  event_cycle = clk_cycle;
+  installed = !event_expected(flow, KIND_INSTALL);
+  if (!installed)
+    fail($sformatf("no install event within %0d cycles of the INSTALL write, before m_axis_tready rose", UPDATE_BOUND));
+  repeat (READY_DELAY) @(posedge clk);
+  @(negedge clk);
+  m_axis_tready = 1'b1;
+  ready_cycle = clk_cycle;
+  if (!installed) await_events(EVENT_WAIT);
+  model_install_done(flow);
+  if (retire_first)
+    $display("%s: RETIRE written %0d cycles after R's first beat was taken and %0d before the INSTALL", current_case,
+             command_cycle - r.accepted, write_cycle - command_cycle);
+  if (installed)
+    $display("%s: INSTALL written %0d cycles after R's first beat was taken, install event read %0d cycles after the INSTALL write, m_axis_tready raised %0d cycles after the event",
+             current_case, write_cycle - r.accepted, event_cycle - write_cycle, ready_cycle - event_cycle);
+  else
+    $display("%s: INSTALL written %0d cycles after R's first beat was taken, m_axis_tready raised %0d cycles after it with no install event read",
+             current_case, write_cycle - r.accepted, ready_cycle - write_cycle);
+
+  // new connection
+  wait_outputs(2 * UPDATE_BOUND);
+  n = make_record("record N, the first of the new connection", flow, 20, 0, 8'd23);
+  send(n);
+  wait_outputs(2 * UPDATE_BOUND);
+  await_events(EVENT_WAIT);
+  dropped_records = {};
+  check_errors(1, 0, 0);
+  apb_read(ADDRESS_ERR_DROP, value);
+  if (value[15:0] != 0 && value[23:16] != 8'(flow))
+    fail($sformatf("ERR_DROP reads %08x, expected flow %0d as the last drop", value, flow));
+endtask
+
 // main
 
 initial begin
@@ -893,6 +1021,8 @@ initial begin
   foreach (offsets[i]) case_early_end(FLOW_EARLY_END + i, offsets[i]);
   case_full_size();
   case_late_limit();
+  case_stalled_install(FLOW_STALLED, FLOW_STALLED_OTHER, 0);
+  case_stalled_install(FLOW_REPLACED, FLOW_REPLACED_OTHER, 1);
 
   // nothing left over
   current_case = "end of run";

@@ -2,7 +2,7 @@
 
 module context_tb;
 
-localparam FW = 10;
+localparam FW = 9;
 localparam NONE = 0;
 localparam QUEUED = 1;
 localparam ACTIVE = 2;
@@ -15,6 +15,7 @@ reg          ctx_req_valid;
 wire         ctx_req_ready;
 reg  [7:0]   ctx_req_flow;
 reg          ctx_req_update;
+reg          ctx_req_stale = 1'b0;
 wire         ctx_rsp_valid;
 wire         ctx_rsp_drop;
 wire         ctx_rsp_gen;
@@ -54,13 +55,11 @@ wire         evt_valid;
 wire         evt_ready;
 wire [7:0]   evt_flow;
 wire         evt_kind;
-wire [2:0]   err_status;
+wire [1:0]   err_status;
 wire [15:0]  err_drop_count;
 wire [7:0]   err_drop_flow;
 wire [15:0]  err_mal_count;
 wire [7:0]   err_mal_flow;
-wire [15:0]  err_ovf_count;
-wire [7:0]   err_ovf_flow;
 
 ktx_context dut (
     .clk            (clk),
@@ -71,6 +70,7 @@ ktx_context dut (
     .ctx_req_flow   (ctx_req_flow),
     .ctx_req_update (ctx_req_update),
     .ctx_req_limit  (ctx_req_limit),
+    .ctx_req_stale  (ctx_req_stale),
     .ctx_rsp_valid  (ctx_rsp_valid),
     .ctx_rsp_drop   (ctx_rsp_drop),
     .ctx_rsp_gen    (ctx_rsp_gen),
@@ -113,9 +113,7 @@ ktx_context dut (
     .err_drop_count (err_drop_count),
     .err_drop_flow  (err_drop_flow),
     .err_mal_count  (err_mal_count),
-    .err_mal_flow   (err_mal_flow),
-    .err_ovf_count  (err_ovf_count),
-    .err_ovf_flow   (err_ovf_flow)
+    .err_mal_flow   (err_mal_flow)
 );
 
 // a request carries the limit terms of its first beat, which here is its acceptance
@@ -161,7 +159,7 @@ assign evt_ready = evt_follow_done ? done_ready : evt_take;
 reg          m_valid [0:255];
 reg          m_live [0:255];
 reg          m_ready [0:255];
-reg  [1:0]   m_pending [0:255];
+reg          m_pending [0:255];
 reg  [1:0]   m_job [0:255];
 reg          m_kind [0:255];
 reg          m_derived [0:255];
@@ -182,9 +180,8 @@ integer      m_drop_count;
 reg  [7:0]   m_drop_flow;
 integer      m_mal_count;
 reg  [7:0]   m_mal_flow;
-integer      m_ovf_count;
-reg  [7:0]   m_ovf_flow;
-reg  [2:0]   m_status;
+reg  [1:0]   m_status;
+integer      closed_drops;
 integer      m_switches [0:255];
 integer      m_requests [0:255];
 integer      m_completions [0:1][0:255];
@@ -204,12 +201,14 @@ integer      rec_accept [$];
 reg  [7:0]   rec_flow_q [$];
 reg          rec_update_q [$];
 reg  [65:0]  rec_limit [$];
+reg          rec_closed [$];
 
 // a record that found its next generation not yet derived, waiting to start again
 reg          m_wait;
 reg  [7:0]   m_wait_flow;
 reg          m_wait_update;
 reg  [65:0]  m_wait_limit;
+reg          m_wait_closed;
 reg          m_hold;
 integer      holds = 0;
 
@@ -237,7 +236,7 @@ task automatic model_reset();
             m_valid[flow] = 1'b0;
             m_live[flow] = 1'b0;
             m_ready[flow] = 1'b0;
-            m_pending[flow] = 2'd0;
+            m_pending[flow] = 1'b0;
             m_job[flow] = NONE;
             m_kind[flow] = 1'b0;
             m_derived[flow] = 1'b0;
@@ -250,9 +249,8 @@ task automatic model_reset();
         m_drop_flow = 8'd0;
         m_mal_count = 0;
         m_mal_flow = 8'd0;
-        m_ovf_count = 0;
-        m_ovf_flow = 8'd0;
-        m_status = 3'd0;
+        m_status = 2'd0;
+        closed_drops = 0;
         queued_now = 256'd0;
         queued_before = 256'd0;
         pointer_now = 8'd0;
@@ -261,6 +259,7 @@ task automatic model_reset();
         rec_flow_q.delete();
         rec_update_q.delete();
         rec_limit.delete();
+        rec_closed.delete();
         m_wait = 1'b0;
         m_hold = 1'b0;
         close_at = -10;
@@ -305,15 +304,14 @@ function automatic integer saturate(input integer count);
 endfunction
 
 // record, last cycle of its read-modify-write
-task automatic model_record(input [7:0] flow, input update, input [65:0] limit);
+task automatic model_record(input [7:0] flow, input update, input [65:0] limit, input closed);
     reg         sw;
     reg         gen;
     reg  [63:0] used;
-    reg  [1:0]  left;
     reg         request;
     reg  [223:0] nonce_id;
     begin
-        m_hold = m_valid[flow] && m_pending[flow] != 2'd0 && !m_ready[flow];
+        m_hold = m_valid[flow] && !closed && m_pending[flow] && !m_ready[flow];
         m_wait = m_hold;
         if (m_hold)
             holds = holds + 1;
@@ -321,9 +319,12 @@ task automatic model_record(input [7:0] flow, input update, input [65:0] limit);
             m_wait_flow = flow;
             m_wait_update = update;
             m_wait_limit = limit;
+            m_wait_closed = closed;
         end else begin
         rsp_cycle.push_back(cycle + 1);
-        if (!m_valid[flow]) begin
+        if (!m_valid[flow] || closed) begin
+            if (m_valid[flow])
+                closed_drops = closed_drops + 1;
             rsp_drop.push_back(1'b1);
             rsp_gen.push_back(1'b0);
             rsp_key.push_back(128'd0);
@@ -333,7 +334,7 @@ task automatic model_record(input [7:0] flow, input update, input [65:0] limit);
             m_drop_flow = flow;
             m_status[0] = 1'b1;
         end else begin
-            sw = m_pending[flow] != 2'd0 && m_ready[flow];
+            sw = m_pending[flow] && m_ready[flow];
             gen = m_live[flow] ^ sw;
             used = sw ? 64'd0 : m_seq[flow];
             if (!m_known[gen][flow])
@@ -348,18 +349,12 @@ task automatic model_record(input [7:0] flow, input update, input [65:0] limit);
                 fail($sformatf("flow %0d reuses a nonce at sequence %0d", flow, used));
             used_nonce[nonce_id] = 1'b1;
 
-            left = m_pending[flow] - {1'b0, sw};
-            request = update || (limit[65] && (sw ? limit[64] : used >= limit[63:0]) && left == 2'd0);
-            if (update && left == 2'd3) begin
-                m_ovf_count = m_ovf_count + 1;
-                m_ovf_flow = flow;
-                m_status[2] = 1'b1;
-            end
+            request = update || limit[65] && (sw ? limit[64] : used >= limit[63:0]);
             if (request)
                 m_requests[flow] = m_requests[flow] + 1;
             if (sw)
                 m_switches[flow] = m_switches[flow] + 1;
-            m_pending[flow] = left == 2'd3 ? 2'd3 : left + {1'b0, request};
+            m_pending[flow] = request;
             m_live[flow] = gen;
             if (sw) begin
                 m_ready[flow] = 1'b0;
@@ -382,7 +377,7 @@ task automatic model_command(input [2:0] op, input [7:0] flow, input [255:0] sec
             3'd1: begin
                 m_valid[flow] = 1'b0;
                 m_ready[flow] = 1'b0;
-                m_pending[flow] = 2'd0;
+                m_pending[flow] = 1'b0;
                 m_job[flow] = QUEUED;
                 m_kind[flow] = 1'b1;
                 m_secret[flow] = secret;
@@ -390,7 +385,7 @@ task automatic model_command(input [2:0] op, input [7:0] flow, input [255:0] sec
             3'd2: begin
                 m_valid[flow] = 1'b0;
                 m_ready[flow] = 1'b0;
-                m_pending[flow] = 2'd0;
+                m_pending[flow] = 1'b0;
                 m_job[flow] = NONE;
             end
             3'd3: m_limit = limit;
@@ -399,9 +394,7 @@ task automatic model_command(input [2:0] op, input [7:0] flow, input [255:0] sec
                 m_drop_flow = 8'd0;
                 m_mal_count = 0;
                 m_mal_flow = 8'd0;
-                m_ovf_count = 0;
-                m_ovf_flow = 8'd0;
-                m_status = 3'd0;
+                m_status = 2'd0;
             end
             default: ;
         endcase
@@ -415,7 +408,7 @@ task automatic model_bad(input [7:0] flow, input stale);
         if (!stale) begin
             m_valid[flow] = 1'b0;
             m_ready[flow] = 1'b0;
-            m_pending[flow] = 2'd0;
+            m_pending[flow] = 1'b0;
             m_job[flow] = NONE;
         end
         m_mal_count = m_mal_count + 1;
@@ -462,7 +455,7 @@ task automatic model_done();
         m_job[flow] = NONE;
         if (m_act_kind) begin
             m_valid[flow] = 1'b1;
-            m_pending[flow] = 2'd1;
+            m_pending[flow] = 1'b1;
             m_installed[flow] = 1'b1;
         end else begin
             m_derived[flow] = 1'b1;
@@ -522,13 +515,14 @@ always @(posedge clk) begin
 
         // record read-modify-write completes two cycles after acceptance
         if (rec_accept.size() != 0 && rec_accept[0] == cycle - 2) begin
-            model_record(rec_flow_q[0], rec_update_q[0], rec_limit[0]);
-            if (m_valid[rec_flow_q[0]] && !m_hold)
+            model_record(rec_flow_q[0], rec_update_q[0], rec_limit[0], rec_closed[0]);
+            if (m_valid[rec_flow_q[0]] && !rec_closed[0] && !m_hold)
                 writers = writers + 3'd1;
             void'(rec_accept.pop_front());
             void'(rec_flow_q.pop_front());
             void'(rec_update_q.pop_front());
             void'(rec_limit.pop_front());
+            void'(rec_closed.pop_front());
         end
         if (ctx_req_valid && ctx_req_ready) begin
             if (m_wait)
@@ -538,6 +532,7 @@ always @(posedge clk) begin
             rec_flow_q.push_back(ctx_req_flow);
             rec_update_q.push_back(ctx_req_update);
             rec_limit.push_back(ctx_req_limit);
+            rec_closed.push_back(ctx_req_stale);
         end
 
         // the waiting record starts again
@@ -548,6 +543,7 @@ always @(posedge clk) begin
             rec_flow_q.push_back(m_wait_flow);
             rec_update_q.push_back(m_wait_update);
             rec_limit.push_back(m_wait_limit);
+            rec_closed.push_back(m_wait_closed);
         end
 
         // close of the connection the cycle after an INSTALL or RETIRE acts
@@ -664,8 +660,6 @@ always @(negedge clk) begin
             fail($sformatf("drop count %0d flow %0d, expected %0d flow %0d", err_drop_count, err_drop_flow, m_drop_count, m_drop_flow));
         if (err_mal_count != saturate(m_mal_count) || (m_mal_count != 0 && err_mal_flow != m_mal_flow))
             fail("malformed count");
-        if (err_ovf_count != saturate(m_ovf_count) || (m_ovf_count != 0 && err_ovf_flow != m_ovf_flow))
-            fail($sformatf("overflow count %0d, expected %0d", err_ovf_count, m_ovf_count));
     end
 end
 
@@ -986,7 +980,7 @@ task automatic test_requests_wait_for_each_generation();
         record_start(8'd20, 1'b1);
         record_start(8'd20, 1'b1);
         settle();
-        if (m_pending[20] != 2'd1 || m_ovf_count != 0)
+        if (m_pending[20] != 1'b1)
             fail("a request after a request leaves more than one pending");
         if (m_switches[20] != switches + 4 || holds < 3)
             fail($sformatf("%0d switches and %0d waits for five requests", m_switches[20] - switches, holds));
@@ -1302,7 +1296,7 @@ task automatic expect_retired(input [7:0] flow);
     integer derives;
     begin
         word = dut.flags[FW*flow +: FW];
-        if (word[0] || word[2] || word[4:3] != 2'd0 || word[6:5] != 2'd0)
+        if (word[0] || word[2] || word[3] || word[5:4] != 2'd0)
             fail($sformatf("flow %0d flags %b after a malformed record", flow, word));
         expect_flow(flow, 1'b0, 1'b0, 2'd0, 64'd0);
         if (m_job[flow] != NONE)
@@ -1383,6 +1377,47 @@ task automatic test_malformed_retire_with_request();
     end
 endtask
 
+// a record that the framer closed is dropped on a valid flow, changes nothing and never waits
+task automatic test_closed_record();
+    integer drops;
+    integer wait_start;
+    begin
+        begin_test("closed_record");
+        install(8'd60);
+        record_start(8'd60, 1'b0);
+        settle();
+        drops = m_drop_count;
+        ctx_req_stale = 1'b1;
+        record_start(8'd60, 1'b1);
+        ctx_req_stale = 1'b0;
+        settle();
+        if (m_drop_count != drops + 1 || err_drop_flow != 8'd60 || closed_drops != 1)
+            fail("a closed record on a valid flow is not dropped and counted");
+        expect_flow(8'd60, 1'b1, 1'b1, 1'b0, 64'd1);
+        record_start(8'd60, 1'b0);
+        settle();
+        expect_flow(8'd60, 1'b1, 1'b1, 1'b0, 64'd2);
+
+        // a closed record that would wait for the next generation
+        ks_release_at = cycle + 400;
+        record_start(8'd60, 1'b1);
+        record_start(8'd60, 1'b0);
+        record_start(8'd60, 1'b1);
+        tick(4);
+        if (m_pending[60] != 1'b1 || m_ready[60])
+            fail("no request pending for the closed record to find");
+        wait_start = cycle;
+        ctx_req_stale = 1'b1;
+        record_start(8'd60, 1'b0);
+        ctx_req_stale = 1'b0;
+        tick(6);
+        if (m_wait || closed_drops != 2 || cycle - wait_start > 20)
+            fail("a closed record waits for the next generation");
+        settle();
+        expect_flow(8'd60, 1'b1, 1'b1, 1'b1, 64'd2);
+    end
+endtask
+
 // random traffic on a few flows across the banks
 task automatic test_random(input integer cycles);
     integer step;
@@ -1402,6 +1437,7 @@ task automatic test_random(input integer cycles);
                 ctx_req_valid = 1'b1;
                 ctx_req_flow = flows[$urandom_range(5)];
                 ctx_req_update = $urandom_range(9) == 0;
+                ctx_req_stale = $urandom_range(19) == 0;
             end
             if (!cmd_valid && $urandom_range(99) < 3) begin
                 cmd_valid = 1'b1;
@@ -1428,6 +1464,7 @@ task automatic test_random(input integer cycles);
                 bad_valid = 1'b0;
         end
         ctx_req_valid = 1'b0;
+        ctx_req_stale = 1'b0;
         drop_valid = 1'b0;
         while (cmd_valid || bad_valid) begin
             tick();
@@ -1503,6 +1540,7 @@ initial begin
     test_bad_records_during_job_start();
     test_errors();
     test_malformed_retire_with_request();
+    test_closed_record();
     test_random(30000);
 
     test_name = "drain";
@@ -1527,6 +1565,7 @@ initial begin
     $display("records %0d, requests %0d, switches %0d, completions %0d, events %0d, nonces %0d",
              records, requests, switches, completions, events, used_nonce.num());
     $display("worst waits: command %0d, completion %0d cycles", worst_cmd_wait, worst_done_wait);
+    $display("closed records dropped on a valid flow: %0d", closed_drops);
     $display("PASS context_tb: %0d cycles", cycle);
     $finish;
 end

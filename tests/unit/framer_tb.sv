@@ -36,6 +36,7 @@ module framer_tb;
   logic                  ctx_req_ready;
   logic [7:0]            ctx_req_flow;
   logic                  ctx_req_update;
+  logic                  ctx_req_stale;
   logic                  ctx_rsp_valid;
   logic                  ctx_rsp_drop;
   logic                  ctx_rsp_gen;
@@ -346,6 +347,9 @@ module framer_tb;
           // the first beat is registered once before the descriptor takes the terms
           if (!first_taken.exists(req_rec) || ctx_req_limit != terms_at(first_taken[req_rec] + 1))
             fail($sformatf("record %0d: limit terms %h in the request", req_rec, ctx_req_limit));
+          // marked by every close of its flow after its first beat was registered
+          if (ctx_req_stale != closed_between(req_rec, cycle))
+            fail($sformatf("record %0d: request marked %0d after the closes of its flow", req_rec, ctx_req_stale));
           rsp_order.push_back(req_rec);
           req_rec++;
         end
@@ -406,9 +410,8 @@ module framer_tb;
     end
   end
 
-  // connection closes at random, and the records that had started before each
+  // connection closes at random, and the records taken before each
   int     rsp_order [$];
-  longint rsp_at [int];
   longint close_at [$];
   logic [7:0] close_of [$];
   int     bad_rec [$];
@@ -422,7 +425,7 @@ module framer_tb;
         if (rsp_order.size() == 0)
           fail("context response with no request");
         else
-          rsp_at[rsp_order.pop_front()] = cycle;
+          void'(rsp_order.pop_front());
       end
       if (close_valid) begin
         close_at.push_back(cycle);
@@ -433,11 +436,11 @@ module framer_tb;
     end
   end
 
-  function automatic bit closed_since_start(input int r, input longint now);
-    if (!rsp_at.exists(r))
+  function automatic bit closed_between(input int r, input longint now);
+    if (!first_taken.exists(r))
       return 0;
     foreach (close_at[i])
-      if (close_at[i] >= rsp_at[r] && close_at[i] < now && close_of[i] == rec_tuser[r][7:0])
+      if (close_at[i] > first_taken[r] && close_at[i] < now && close_of[i] == rec_tuser[r][7:0])
         return 1;
     return 0;
   endfunction
@@ -465,7 +468,7 @@ module framer_tb;
           fail($sformatf("unexpected malformed report for flow %0d", bad_flow));
         else if (bad_flow != bad_expect[bads_seen][7:0])
           fail($sformatf("malformed report for flow %0d, expected %0d", bad_flow, bad_expect[bads_seen]));
-        else if (bad_stale != closed_since_start(bad_rec[bads_seen], cycle))
+        else if (bad_stale != closed_between(bad_rec[bads_seen], cycle))
           fail($sformatf("malformed report of record %0d marked %0d after the closes of its flow", bad_rec[bads_seen],
                          bad_stale));
         bads_seen++;

@@ -77,13 +77,11 @@ wire          evt_ready;
 logic [7:0]   evt_flow;
 logic         evt_kind;
 
-logic [2:0]   err_status;
+logic [1:0]   err_status;
 logic [15:0]  err_drop_count;
 logic [7:0]   err_drop_flow;
 logic [15:0]  err_mal_count;
 logic [7:0]   err_mal_flow;
-logic [15:0]  err_ovf_count;
-logic [7:0]   err_ovf_flow;
 
 ktx_regs #(
     .LANES (LANES)
@@ -116,9 +114,7 @@ ktx_regs #(
     .err_drop_count (err_drop_count),
     .err_drop_flow  (err_drop_flow),
     .err_mal_count  (err_mal_count),
-    .err_mal_flow   (err_mal_flow),
-    .err_ovf_count  (err_ovf_count),
-    .err_ovf_flow   (err_ovf_flow)
+    .err_mal_flow   (err_mal_flow)
 );
 
 int errors = 0;
@@ -209,13 +205,13 @@ task automatic post_event(input logic kind, input logic [7:0] flow);
 endtask
 
 // core side: error state, cleared by a core reset
-logic [74:0] err_next = '0;
+logic [49:0] err_next = '0;
 
 always @(posedge clk) begin
     if (!core_rst_n)
-        {err_ovf_flow, err_ovf_count, err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status} <= '0;
+        {err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status} <= '0;
     else
-        {err_ovf_flow, err_ovf_count, err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status} <= err_next;
+        {err_mal_flow, err_mal_count, err_drop_flow, err_drop_count, err_status} <= err_next;
 end
 
 // apb master
@@ -517,18 +513,18 @@ endtask
 
 // error mirror
 task automatic test_mirror();
-    logic [74:0] state;
+    logic [49:0] state;
     for (int round = 0; round < 4; round++) begin
-        for (int part = 0; part < 3; part++) begin
+        for (int part = 0; part < 2; part++) begin
             state[25*part +: 25] = 25'($urandom);
         end
         @(negedge clk);
         err_next = state;
         wait_ns(300.0);
-        apb_check(ADDR_ERR_STATUS, {29'd0, state[2:0]});
-        apb_check(ADDR_ERR_DROP, {8'd0, state[26:19], state[18:3]});
-        apb_check(ADDR_ERR_MALFORMED, {8'd0, state[50:43], state[42:27]});
-        apb_check(ADDR_ERR_OVERFLOW, {8'd0, state[74:67], state[66:51]});
+        apb_check(ADDR_ERR_STATUS, {30'd0, state[1:0]});
+        apb_check(ADDR_ERR_DROP, {8'd0, state[25:18], state[17:2]});
+        apb_check(ADDR_ERR_MALFORMED, {8'd0, state[49:42], state[41:26]});
+        apb_check(ADDR_ERR_OVERFLOW, 32'd0);
     end
     $display("mirror: error state seen from the apb side");
 endtask
@@ -555,7 +551,7 @@ task automatic test_irq();
     wait_irq(1'b0, "event popped");
 
     @(negedge clk);
-    err_next = 75'd2;
+    err_next = 50'd2;
     wait_ns(300.0);
     wait_irq(1'b0, "error masked");
     apb_check(ADDR_IRQ_STATUS, 32'h2);
