@@ -152,6 +152,30 @@ dict for {name cell} $cells {
 }
 set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
+# a net that revision 1 wired on M5 or above
+proc wired_above_m4 {net} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layers [lmap box [$via getBoxes] {$box getTechLayer}]
+        } else {
+            set layers [list [$shape getTechLayer]]
+        }
+        foreach layer $layers {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 4} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # the flop first, on a spare pclk flop next to the register block's read data, and each gate on the nearest
 # free spare of its kind to the cells that it joins and the spares already taken
 set taken {}
@@ -167,9 +191,23 @@ dict for {name cell} $cells {
             set y [expr {($y + $oy) / 2.0}]
         }
     }
+    set candidates [expr {[dict exists $free $pool] ? [dict get $free $pool] : {}}]
+    # a spare flop's output runs on its scan chain, and a change may not touch that net's wire above M4, so a
+    # flop whose chain net is wired there is taken only when no other is free
+    if {$kind eq "dff"} {
+        set low {}
+        foreach inst $candidates {
+            if {![wired_above_m4 [[$inst findITerm QN] getNet]]} {
+                lappend low $inst
+            }
+        }
+        if {[llength $low]} {
+            set candidates $low
+        }
+    }
     set best NULL
     set best_distance 1e30
-    foreach inst [expr {[dict exists $free $pool] ? [dict get $free $pool] : {}}] {
+    foreach inst $candidates {
         if {[lsearch $used [$inst getName]] >= 0} continue
         lassign [$inst getLocation] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
