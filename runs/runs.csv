@@ -45,3 +45,8 @@ leakage_8,fd0e0da,leakage,5.1,0,10.1,0,0,24814
 leakage_1250_5,fd0e0da,leakage,5.1,0,8.8,0,0,24969
 rev2_4,612f9bf,rev2,5.1,0,10.1,0,0,24814
 rev2_1250_4,612f9bf,rev2,5.1,0,8.8,0,0,24969
+route_14,5c5740a,route,55.1,0,9.6,0,0,24629
+route_1250_9,5c5740a,route,34.3,0,1.2,0,0,24828
+leakage_9,5c5740a,leakage,5.2,0,9.5,0,0,24629
+leakage_1250_6,5c5740a,leakage,4.4,0,0.8,0,0,24828
+rev2_5,c0349da,rev2,5.2,0,9.5,0,0,24629
