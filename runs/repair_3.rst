@@ -59,7 +59,8 @@ Sign-off
 
 ``make signoff REV2_GRADES=`` ran the four revision 1 configurations one
 at a time, each with ``--record``. Revision 2 of each grade followed with
-``make rev2-signoff`` once its patch was written (below).
+``make rev2-signoff`` once its patch was written (below). The six runs'
+check lines are in ``runs/repair_3_signoff.txt``.
 
 ====================================  ============================================================
 configuration                         result
@@ -69,7 +70,7 @@ configuration                         result
 ``signoff/ktx_leakage.toml``          **SIGNOFF PASS**, 29 checks pass
 ``signoff/ktx_1250_leakage.toml``     **SIGNOFF PASS**, 29 checks pass
 ``signoff/ktx_rev2.toml``             **SIGNOFF PASS**, 29 checks pass, frozen 19 of 19
-``signoff/ktx_1250_rev2.toml``        see the README's Status
+``signoff/ktx_1250_rev2.toml``        **SIGNOFF PASS**, 29 checks pass, frozen 19 of 19
 ====================================  ============================================================
 
 Figures
@@ -144,9 +145,14 @@ check stopped it::
 
 The edit now takes a spare flop whose chain net revision 1 wired no
 higher than M4 when one is free (commit ``e41c19f``), and took
-``spare_g004_dff_1``; the routing passed and the edit is EQUIVALENT. The
-product grade's edit already used such a flop, and ``make rev2`` with
-the new script rebuilt its edited and routed DEF byte for byte.
+``spare_g004_dff_1``; the routing passed (the net behind
+``apb_pwdata[3]`` joined, 30 others rewired) and the edit is
+EQUIVALENT. The product grade's edit already used such a flop, and
+``make rev2`` with the new script rebuilt its edited and routed DEF byte
+for byte. The speed grade's revision 2 then passed sign-off (setup +5.0
+ps, hold +1.2 ps), ``make eco-diff`` (M1 to M4 and V1 to V3 alone, 13
+spares used) and reset X (ID ``4b545802``), with 409 setup ends within
+10 ps of their limit (worst 4.54 ps).
 
 Not run
 -------

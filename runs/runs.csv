@@ -50,3 +50,4 @@ route_1250_9,5c5740a,route,34.3,0,1.2,0,0,24828
 leakage_9,5c5740a,leakage,5.2,0,9.5,0,0,24629
 leakage_1250_6,5c5740a,leakage,4.4,0,0.8,0,0,24828
 rev2_5,c0349da,rev2,5.2,0,9.5,0,0,24629
+rev2_1250_5,e41c19f,rev2,5.0,0,1.2,0,0,24828

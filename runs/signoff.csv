@@ -58,19 +58,19 @@ ktx_1250_rev2,bench_throughput_mbps,31932.3
 ktx_1250_rev2,bench_update_cycles,696
 ktx_1250_rev2,bench_workload_end_ns,39580.8
 ktx_1250_rev2,bench_workload_start_ns,10848
-ktx_1250_rev2,cell_area_um2,13764.5
+ktx_1250_rev2,cell_area_um2,13623.9
 ktx_1250_rev2,core_area_um2,42998.2
 ktx_1250_rev2,die_area_um2,42998.2
-ktx_1250_rev2,excepted_endpoints,46790
+ktx_1250_rev2,excepted_endpoints,43198
 ktx_1250_rev2,exceptions,32
-ktx_1250_rev2,hold_slack_ns,0.00875
+ktx_1250_rev2,hold_slack_ns,0.001218
 ktx_1250_rev2,max_delays_ns,10.8
 ktx_1250_rev2,period_ns,0.8
-ktx_1250_rev2,power_mw,73.6771
-ktx_1250_rev2,setup_slack_ns,0.005084
-ktx_1250_rev2,synth_cells,85456
-ktx_1250_rev2,timed_endpoints,91985
-ktx_1250_rev2,wire_length_um,736622
+ktx_1250_rev2,power_mw,73.7235
+ktx_1250_rev2,setup_slack_ns,0.005045
+ktx_1250_rev2,synth_cells,85517
+ktx_1250_rev2,timed_endpoints,90029
+ktx_1250_rev2,wire_length_um,748742
 ktx_leakage,bench_flood_update_cycles,696
 ktx_leakage,bench_throughput_mbps,27940.8
 ktx_leakage,bench_update_cycles,696
