@@ -154,6 +154,13 @@ ps, hold +1.2 ps), ``make eco-diff`` (M1 to M4 and V1 to V3 alone, 13
 spares used) and reset X (ID ``4b545802``), with 409 setup ends within
 10 ps of their limit (worst 4.54 ps).
 
+The speed grade's revision 2 views passed the comparison with flat
+timing at SS, TT and FF; the product grade's miss at SS on
+``m_axis_tvalid`` by 0.01 ps, as revision 1's do.
+
+``.ci/run`` passed on a clean clone of commit ``f811cfa`` with an empty
+HOME and an empty build folder, in 16 min 13 s.
+
 Not run
 -------
 
